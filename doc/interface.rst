@@ -1,0 +1,564 @@
+Lichen-DSEQ interface specification
+====================================
+
+Lichen-DSEQ is the initiator-side iSCSI data sequencer of one adapter port.
+It keeps the state of up to 256 tasks, takes commands from the host queue and
+R2T, Data-In and SCSI Response headers from the PDU parser, and produces
+Data-Out descriptors and SNACK requests for the transmit engine and
+completions for the host. This document gives everything that is visible at
+the ports and registers. It is the reference for the testbench and for the
+reference model.
+
+Ports
+-----
+
+All streams use a valid/ready handshake on ``core_clk``. A word transfers on a
+rising edge at which both valid and ready are high. A sender holds valid and
+the data stable until the transfer. Every ready and valid output of the block
+is driven by a flip-flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     - 
+     - core clock, 900 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - core_clk
+     - core reset, active low, asynchronous at the pin
+   * - ``cmd_valid``, ``cmd_ready``, ``cmd_data``
+     - in, out, in
+     - 1, 1, 128
+     - core_clk
+     - new commands from the host queue
+   * - ``hdr_valid``, ``hdr_ready``, ``hdr_data``
+     - in, out, in
+     - 1, 1, 128
+     - core_clk
+     - R2T, Data-In and SCSI Response headers from the PDU parser
+   * - ``desc_valid``, ``desc_ready``, ``desc_data``
+     - out, in, out
+     - 1, 1, 128
+     - core_clk
+     - Data-Out descriptors and SNACK requests to the transmit engine
+   * - ``cpl_valid``, ``cpl_ready``, ``cpl_data``
+     - out, in, out
+     - 1, 1, 64
+     - core_clk
+     - completions to the host
+   * - ``ring_clk``
+     - in
+     - 1
+     - 
+     - register ring clock, 200 MHz
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - ring_clk
+     - ring reset, active low, asynchronous at the pin
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 48
+     - ring_clk
+     - ring packets from the previous node
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 48
+     - ring_clk
+     - ring packets to the next node
+   * - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``
+     - in, in, in, in, out
+     - 1 each
+     - tck
+     - IEEE 1149.1 test access port; ``tdo`` changes on the falling edge of ``tck``
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - 1 each
+     - 
+     - scan test mode and shift enable, 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - 
+     - scan chain inputs and outputs
+
+Parameters are a few session lengths kept in registers, which the ring writes.
+``BITMAP_W`` is the number of PDUs covered by one bitmap, and is 128 in this
+implementation.
+
+Commands
+--------
+
+.. list-table:: ``cmd_data``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 7:0
+     - ``tag``, the Initiator Task Tag bits 7:0
+   * - 31:8
+     - ``itt_high``, the Initiator Task Tag bits 31:8, chosen by the host
+   * - 34:32
+     - ``op``: 0 no data, 1 read, 2 write, 3 bidirectional, 4 abort, 5 to 7 reserved
+   * - 37:35
+     - ``session``, 0 to 7
+   * - 63:38
+     - reserved, must be 0
+   * - 87:64
+     - ``edtl``, the expected data transfer length in bytes
+   * - 127:88
+     - reserved, must be 0
+
+The host gives each new task a tag that has no outstanding completion, and
+should give it a new ``itt_high`` (a counter is usual). Headers are matched to
+the task by all 32 bits of the Initiator Task Tag, so headers of an earlier
+task on the same tag are dropped.
+
+Every command except an abort produces exactly one completion, in the order in
+which the commands were accepted. The command takes the next sequence number,
+and its completion carries it.
+
+.. list-table:: Command outcome
+   :header-rows: 1
+
+   * - Condition, checked in this order
+     - Outcome
+   * - ``op`` is 4 (abort) and the tag is active with the same ``itt_high``
+     - the task ends at once with completion code ABORTED; the abort itself has no completion
+   * - ``op`` is 4 and the tag is idle, or active with another ``itt_high``
+     - dropped, counted in ``abort_miss``
+   * - a reserved field is not 0, ``op`` is 3, 5, 6 or 7, or the session is not enabled
+     - completed at once with code REFUSED
+   * - the tag is already active
+     - completed at once with code REFUSED; the active task is unchanged
+   * - ``op`` is 1 or 2 and the pipeline has no free bitmap slot
+     - completed at once with code BUSY
+   * - otherwise
+     - the task becomes active
+
+A read or write task takes one of the 64 bitmap slots of its pipeline and
+returns it when it ends. A no-data task takes none.
+
+Headers
+-------
+
+.. list-table:: ``hdr_data``, common fields
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 1:0
+     - ``type``: 0 R2T, 1 Data-In, 2 SCSI Response, 3 reserved
+   * - 2
+     - ``recovery``: 1 on a recovery R2T, 0 on every other header
+   * - 3
+     - reserved, must be 0
+   * - 35:4
+     - ``itt``, the Initiator Task Tag; bits 11:4 are the tag
+
+.. list-table:: ``hdr_data``, fields by type
+   :header-rows: 1
+
+   * - Bits
+     - R2T
+     - Data-In
+     - SCSI Response
+   * - 67:36
+     - ``ttt``, Target Transfer Tag
+     - ``datasn``, bits 67:52 must be 0
+     - ``exp_datasn``, bits 67:52 must be 0
+   * - 91:68
+     - ``offset``, buffer offset
+     - ``offset``, buffer offset
+     - bits 75:68 ``status``, bits 83:76 ``response``, bits 91:84 reserved
+   * - 115:92
+     - ``length``, desired data transfer length
+     - ``length``, data segment length
+     - reserved
+   * - 127:116
+     - reserved
+     - reserved
+     - reserved
+
+Reserved bits must be 0. The block works with ErrorRecoveryLevel 1 or more,
+InitialR2T=Yes, ImmediateData=No, MaxOutstandingR2T=1, DataPDUInOrder=Yes and
+DataSequenceInOrder=Yes. A Data-In never carries status (no S bit); the target
+sends a SCSI Response for every task. A task's transfers are at most
+16,777,215 bytes, and DataSN and ExpDataSN stay below 65,536.
+
+Each header is checked in the order below. The first failing check decides.
+A dropped header changes no state and is counted in the named counter of the
+task's pipeline.
+
+.. list-table:: Header checks
+   :header-rows: 1
+
+   * - Check
+     - Outcome on failure
+   * - ``type`` is 0, 1 or 2 and every reserved bit is 0
+     - dropped, ``hdr_bad``
+   * - the tag is active
+     - dropped, ``hdr_idle``
+   * - ``itt`` bits 35:12 equal the task's ``itt_high``
+     - dropped, ``hdr_stale``
+   * - R2T and Data-In match the task's direction (R2T for a write, Data-In for a read)
+     - the task ends with completion code PROTOCOL
+   * - the ranges below
+     - dropped, ``hdr_range``
+
+Here ``T`` is the target's MaxRecvDataSegmentLength and ``I`` the initiator's,
+both powers of two, from the session registers.
+
+R2T
+~~~
+
+A new R2T (``recovery`` 0) is in range when ``length`` is at least 1,
+``offset + length`` is at most ``edtl``, ``length`` is at most the session's
+MaxBurstLength, and the burst has at most ``BITMAP_W`` PDUs, that is
+``ceil(length / T) <= BITMAP_W``. It opens the task's burst: the burst's offset
+and length are stored, bits 0 to ``ceil(length / T) - 1`` of the task's bitmap
+are set and every other bit is cleared. A new R2T replaces an open burst,
+because with MaxOutstandingR2T=1 the target sends it only after the previous
+burst is done. The burst is handed to the segmenter.
+
+A recovery R2T (``recovery`` 1) is in range when the task has an open burst,
+``length`` is at least 1, ``offset - burst offset`` is a multiple of ``T``,
+and ``offset`` to ``offset + length`` lies inside the burst. Its PDUs may be
+marked or already cleared, so the same PDU can be requested again as often as
+the target asks. It clears the bits of its PDUs and hands the range to the
+segmenter. Its ``ttt`` is the one that the descriptors carry.
+
+The segmenter cuts each range handed to it into Data-Out descriptors of at most
+``T`` bytes, in ascending offset, one a cycle. The first descriptor's DataSN is
+``(offset - burst offset) / T``, and each next one adds 1, so that DataSN
+counts PDUs from the start of the burst.
+
+Data-In
+~~~~~~~
+
+A Data-In is in range when ``length`` is from 1 to ``I``, ``offset`` equals
+``datasn * I``, and ``offset + length`` is at most ``edtl``.
+
+Reads keep a window of ``BITMAP_W`` DataSNs that starts at ``base``, the lowest
+DataSN not yet received. Bit ``datasn mod BITMAP_W`` stands for ``datasn``.
+``next`` is one above the highest DataSN received. Both start at 0.
+
+.. list-table:: Data-In in range
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``datasn < base``, or its bit is set
+     - dropped, ``dup``
+   * - ``datasn >= base + BITMAP_W``
+     - dropped, ``window``
+   * - ``datasn > next``
+     - bit set; one SNACK for DataSNs ``next`` to ``datasn - 1``; ``next`` becomes ``datasn + 1``
+   * - otherwise
+     - bit set; ``next`` becomes the larger of ``next`` and ``datasn + 1``
+
+After the bit is set, ``base`` moves up to the lowest DataSN whose bit is clear,
+and the bits that it passes are cleared, in the same cycle. The next event of
+the same task sees the new ``base``, even in the very next cycle. If a SCSI
+Response is held and ``base`` reaches its ``exp_datasn``, the task ends with
+the held status.
+
+SCSI Response
+~~~~~~~~~~~~~
+
+.. list-table:: SCSI Response, by task direction
+   :header-rows: 1
+
+   * - Task
+     - Outcome
+   * - no data or write
+     - the task ends with code GOOD and the Response's ``status`` and ``response``
+   * - read, ``exp_datasn <= base``
+     - the task ends with code GOOD and the Response's ``status`` and ``response``
+   * - read, ``exp_datasn > base``
+     - one SNACK for DataSNs ``base`` to ``exp_datasn - 1``; the status is held; ``next`` becomes the larger of ``next`` and ``exp_datasn``
+   * - read, a Response already held
+     - dropped, ``dup``
+
+A SNACK asks for every missing DataSN below ``exp_datasn``, including those that
+were received since, so the target resends some PDUs twice, and the repeats
+are dropped as duplicates.
+
+A task ends by its SCSI Response, by an abort, or by a PROTOCOL error. At its
+end the tag becomes idle, its bitmap slot is freed, its completion is posted in
+its turn, and every R2T range and SNACK of the tag still queued inside the
+block is discarded, however long the transmit stream has been stalled.
+Descriptors and SNACKs already on ``desc_data`` at that edge are sent.
+
+Descriptors
+-----------
+
+.. list-table:: ``desc_data``
+   :header-rows: 1
+
+   * - Bits
+     - Data-Out (``kind`` 0)
+     - SNACK (``kind`` 1)
+   * - 0
+     - ``kind``
+     - ``kind``
+   * - 1
+     - ``final``: last descriptor of the range
+     - 0
+   * - 2
+     - ``recovery``: the range came from a recovery R2T
+     - 0
+   * - 34:3
+     - ``itt``
+     - ``itt``
+   * - 66:35
+     - ``ttt``
+     - 0
+   * - 82:67
+     - ``datasn``
+     - ``beg_run``
+   * - 106:83
+     - ``offset``
+     - bits 98:83 ``run_length``, bits 106:99 0
+   * - 127:107
+     - ``length``
+     - 0
+
+SNACKs and Data-Out descriptors share the stream. SNACKs have priority at each
+descriptor boundary; the order between a task's SNACK and another task's
+descriptors is free, and descriptors of one range are never reordered.
+
+Completions
+-----------
+
+.. list-table:: ``cpl_data``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 7:0
+     - ``tag``
+   * - 31:8
+     - ``itt_high``
+   * - 34:32
+     - ``code``: 0 GOOD, 1 BUSY, 2 ABORTED, 3 REFUSED, 4 PROTOCOL
+   * - 42:35
+     - ``status``, SCSI status of the Response (0 unless GOOD)
+   * - 50:43
+     - ``response``, iSCSI response of the Response (0 unless GOOD)
+   * - 62:51
+     - ``seq``, the command's sequence number modulo 4096
+   * - 63
+     - ``read``: 1 for a read task
+
+Completions are posted in sequence order, one per cycle at most. A completion
+for the head of the order, or one of the next eight, is posted from flip-flops;
+one further ahead is written to the completion ring and read back when its turn
+comes. While the head's completion waits in the ring, ring reads go first and
+new completions further ahead wait in their queues.
+
+Throughput and latency
+----------------------
+
+With ``desc_ready`` and ``cpl_ready`` high and the ring idle:
+
+- Each pipeline accepts one event a cycle. Events go to pipeline ``tag[0]``, so
+  a command and a header of opposite tag parity are accepted in one cycle; two
+  events for one pipeline take two cycles, headers first.
+- The segmenter sends one Data-Out descriptor a cycle while R2T ranges are
+  queued.
+- A header yields its descriptor or SNACK on ``desc_data`` at most 10 cycles
+  after its transfer, with no other traffic.
+
+Register ring
+-------------
+
+The ring carries 48-bit packets, one per ``ring_clk`` cycle at most, with no
+back pressure. The node registers each packet and passes it on one cycle later,
+unless it answers it.
+
+.. list-table:: Ring packet
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 47:46
+     - ``op``: 0 enumerate, 1 read, 2 write, 3 answer
+   * - 45
+     - ``error``
+   * - 44:40
+     - ``node``
+   * - 39:32
+     - ``address``, a 32-bit word address
+   * - 31:0
+     - ``data``
+
+An enumerate packet sets the node's ID to its ``node`` field and leaves with
+``node`` plus 1; until the first one after a ring reset the node answers
+nothing. A read or write whose ``node`` equals the node's ID is taken off the
+ring, and an answer (``op`` 3, same node and address, ``data`` the read value or
+the written value) leaves in its place. The ``error`` bit is set on an answer to
+an unmapped address, to a write of a read-only register, and to any access
+while the core is in reset or MBIST has been started. Other packets pass
+unchanged.
+
+Only one access is in flight on the whole ring: the master waits for each
+answer before it sends the next read or write. An answer waits while a packet
+passes through the node, and leaves in the next free cycle. A core register
+access takes up to 16 ring cycles.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - 0x00
+     - ``ID``
+     - R
+     - 0x4C445351
+   * - 0x01
+     - ``STATUS``
+     - R
+     - bit 0 core out of reset, bit 1 MBIST locked, bits 16:8 active tasks of pipeline 0, bits 25:17 of pipeline 1
+   * - 0x10 + 2s
+     - ``SESSION_s_LEN``
+     - RW
+     - bits 4:0 log2 of ``T`` (9 to 20), bits 12:8 log2 of ``I`` (9 to 20), bit 31 enable
+   * - 0x11 + 2s
+     - ``SESSION_s_BURST``
+     - RW
+     - bits 19:0 MaxBurstLength in bytes
+   * - 0x20 + 8p + c
+     - counter ``c`` of pipeline ``p``
+     - RW
+     - 16-bit saturating count; a write clears it
+
+Counters, ``c`` from 0: ``hdr_bad``, ``hdr_idle``, ``hdr_stale``, ``hdr_range``,
+``dup``, ``window``, ``abort_miss``, ``busy``. Session registers reset to 0
+(disabled) with the core. A log2 value outside 9 to 20 is stored as written and
+read back so, and the pipelines use 9 for anything below and 20 for anything
+above.
+
+A ring write to a session with active tasks is legal. Events that reach the
+pipeline's check stage after the core register is written use the new values,
+and earlier ones the old. An R2T range carries its ``T`` with it to the
+segmenter.
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register.
+
+.. list-table:: Instructions
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Data register
+   * - 0x1
+     - IDCODE (after reset)
+     - 32 bits, the ``IDCODE`` parameter
+   * - 0x8
+     - MBIST_CTRL
+     - 1 bit, ``start``
+   * - 0x9
+     - MBIST_STATUS
+     - 28 bits, read only
+   * - 0xF and all others
+     - BYPASS
+     - 1 bit
+
+The IDCODE parameter's default is 0x1D5E0001: version 0x1, part 0xD5E0, and
+manufacturer 0x000 with bit 0 set, to be replaced at chip integration. Capture-IR
+loads 0b0001.
+
+.. list-table:: MBIST_STATUS
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - ``done``
+   * - 1
+     - ``fail``, OR of the bits below
+   * - 12:2
+     - fail bit of each macro, in the order of the memory table
+   * - 27:13
+     - core cycles that the run took, saturating at 32,767
+
+MBIST runs March C- on all 11 macros at once, one operation a core cycle:
+write 0 up, read 0 and write 1 up, read 1 and write 0 up, read 0 and write 1
+down, read 1 and write 0 down, read 0 up. Words are all zeros or all ones. A
+run starts when the core sees ``start`` rise, after its own reset. It ends
+within 2,600 core cycles. From the start until the next core reset,
+``cmd_ready``, ``hdr_ready``, ``desc_valid`` and ``cpl_valid`` are low, nothing
+is admitted, and ring accesses to core registers are answered with an error,
+because the macros no longer hold task state. The fail bits are set at least
+one core cycle before ``done``, and the TAP reads ``done`` and the fail bits
+through synchronizers, so a read that sees ``done`` also sees every fail bit.
+
+.. list-table:: Memory order in MBIST_STATUS
+   :header-rows: 1
+
+   * - Bit
+     - Memory
+   * - 2, 3
+     - pipeline 0 task state, low and high word
+   * - 4, 5
+     - pipeline 1 task state, low and high word
+   * - 6, 7
+     - pipeline 0 bitmap, bits 63:0 and 127:64
+   * - 8, 9
+     - pipeline 1 bitmap, bits 63:0 and 127:64
+   * - 10, 11
+     - pending R2T table, low and high word
+   * - 12
+     - completion ring
+
+Resets
+------
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+   * - ``core_rst_n``
+     - 32 ``core_clk`` cycles, with the clock running
+     - every task, queue, completion, counter, session register and MBIST run; the core side of ring accesses
+   * - ``ring_rst_n``
+     - 8 ``ring_clk`` cycles, with the clock running
+     - the ring node, its ID and an access in progress
+   * - ``trst_n``
+     - 10 ns, with ``tck`` running or stopped
+     - the TAP controller (Test-Logic-Reset), the instruction register (IDCODE) and ``start``
+
+Each reset acts alone. While ``core_rst_n`` is low, and for the 4 cycles after it
+rises that the reset synchronizer takes, ``cmd_ready`` and ``hdr_ready`` are
+low and ``desc_valid`` and ``cpl_valid`` are low, so no transfer happens on any
+core stream. After that, the first cycle with ready high accepts a word. A core
+reset does not change the ring node or the TAP. A ring access in progress
+during a core reset is answered with an error.
+
+A ring reset alone loses the node's ID and any access in progress, and changes
+nothing in the core. A write that had already been handed to the core is either
+done in full or not done. ``ring_out_valid`` is low in a ring reset.
+
+``trst_n`` resets the TAP at once, also with ``tck`` stopped, and its release is
+seen on the second rising edge of ``tck``. It does not stop an MBIST run that
+has started. ``scan_mode`` high holds the TAP's reset inactive so that its
+flip-flops shift.
+
+While ``scan_mode`` is 1 the block is in test and none of the above applies.

@@ -1,0 +1,309 @@
+Lichen-DSEQ design plan
+=======================
+
+Lichen-DSEQ is the initiator-side iSCSI data sequencer of one port of a
+four-port storage offload adapter. It keeps the state of up to 256 tasks,
+turns R2Ts into Data-Out descriptors, tracks received Data-In PDUs in per-task
+bitmaps, asks for lost PDUs with SNACKs, and posts completions to the host in
+command order. It is implemented flat in ASAP7 at 900 MHz with 11 SRAM macros.
+The level, the top module and the sign-off configuration are all named
+``lichen_dseq``. What is seen at the ports and registers is specified in the
+interface specification. This document gives the structure, the clocking, the
+floorplan and the budgets.
+
+Data flow
+---------
+
+Events flow from west to east. The command and header ports each have a
+two-entry skid buffer with a registered ready. The distributor sends each event
+to the task pipeline of its tag's parity, so that a task lives in one pipeline
+and same-task hazards never cross pipelines. The R2T queue, the segmenter, the
+transmit arbiter and the status sequencer are shared by both pipelines.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+   * - input buffers
+     - ``dseq_skid``
+     - core
+     - two-entry skid buffer on ``cmd_*`` and ``hdr_*``
+   * - distributor
+     - ``dseq_distributor``
+     - core
+     - routes by ``tag[0]``, headers first on a collision, stamps completion and bitmap slots, admits an event only with a credit in each of its pipeline's output queues
+   * - bitmap slot pool (x2)
+     - ``dseq_slot_pool``
+     - core
+     - 64 bitmap slots per pipeline
+   * - task pipeline (x2)
+     - ``dseq_task_pipe``
+     - core
+     - reads task state and bitmap, checks, merges, advances the read window, writes back, and requests R2T ranges, SNACKs and completions
+   * - R2T queue
+     - ``dseq_r2t_queue``
+     - core
+     - merges both pipelines' R2T ranges into the 64-entry pending R2T table
+   * - segmenter
+     - ``dseq_segmenter``
+     - core
+     - cuts the head range into Data-Out descriptors, one a cycle, with a bypass when the table is empty
+   * - transmit arbiter
+     - ``dseq_tx_arbiter``
+     - core
+     - merges SNACKs and Data-Out descriptors onto ``desc_*``
+   * - status sequencer
+     - ``dseq_status_seq``
+     - core
+     - posts completions in command order from a flip-flop window or the completion ring
+   * - session registers
+     - ``dseq_session_params``
+     - core
+     - eight sessions of negotiated lengths, counters and status, behind the core side of the ring bridge
+   * - register ring node
+     - ``dseq_ring_node``
+     - ring
+     - forwards ring packets, answers its own, bridges accesses to the core by a four-phase handshake
+   * - TAP
+     - ``dseq_tap``
+     - tck
+     - IEEE 1149.1 controller with BYPASS, IDCODE, MBIST_CTRL and MBIST_STATUS
+   * - MBIST controller
+     - ``dseq_mbist``
+     - core
+     - March C- on all 11 macros in parallel
+   * - memory wrappers
+     - ``dseq_ram_2p``, ``dseq_ram_1p``
+     - core
+     - one macro each, with its BIST multiplexers and comparator
+   * - cell wrappers
+     - ``dseq_sync``, ``dseq_reset_sync``, ``dseq_clock_gate``
+     - any
+     - two-flop synchronizer, reset synchronizer, integrated clock gate
+
+Task pipeline
+-------------
+
+Each pipeline accepts one event a cycle and never stalls once an event has
+entered it. The distributor holds a credit for each of the pipeline's output
+queues (R2T, SNACK and completion) for every event in flight, so that a full
+queue holds the input ports and nothing inside the pipeline.
+
+.. list-table:: Pipeline stages
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - E0
+     - event register after the distributor; drives the task state macros' read address
+   * - E1
+     - task state arrives; the bitmap slot from it drives the bitmap macros' read address; state forwarded from later stages
+   * - E2
+     - bitmap arrives; forwarding select; header checks; 128-bit merge; read window base advance; result registered as E3
+   * - E3
+     - write-back of task state and bitmap
+   * - E4
+     - R2T range, SNACK and completion requests into the output queues; task end broadcast
+
+A same-task event in the next cycle sees its predecessor's full update. The
+loop runs from the E3 register through the forwarding select, the checks, the
+merge and the base advance back into E3 in one cycle. The base advance is part
+of the loop because a Data-In in the very next cycle must see the new window
+(a window found one stage later drops it). Forwarding also covers events two
+and three cycles apart, because a write at the end of E3 and a read at the end
+of E0 of a later event can fall on one edge, and the macros' read-during-write
+data is never used.
+
+A header yields its descriptor or SNACK in at most 8 cycles with no
+contention: input register 1, E0 2, E1 3, E2 4, E3 5, E4 6, segmenter or SNACK
+bypass 7, output register 8. The specification allows 10.
+
+The credit loop from admission to the return of an unused credit is about 7
+cycles, so queues of 8 R2T ranges and 8 SNACKs per pipeline keep one event a
+cycle, and the completion queues hold 16 because every short task produces a
+completion.
+
+Ending a task
+-------------
+
+A task ends by its SCSI Response, by an abort, or by a protocol error. The
+pipeline then clears the task's valid bit, frees its bitmap slot and
+broadcasts the tag. Every queue entry and working register that holds an R2T
+range or a SNACK of that tag is marked dead in the same cycle and dropped.
+A tag match is used rather than a generation count, because a count wraps when
+a tag is aborted and reused several times while ``desc_ready`` is held low.
+Headers are matched by the full 32-bit Initiator Task Tag, so late headers of
+an ended task never touch the tag's next task.
+
+Memories
+--------
+
+All macros are ASAP7 platform SRAMs, each in a wrapper that holds its BIST
+multiplexers and read comparator. Read data is registered in the stage that
+uses it.
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Organisation
+   * - task state, 128 tasks a pipeline
+     - ``fakeregfile_128x64``
+     - 4
+     - two per pipeline, bits 63:0 and 127:64
+   * - read and write bitmaps, 64 slots a pipeline
+     - ``fakeregfile_64x64``
+     - 4
+     - two per pipeline, bits 63:0 and 127:64
+   * - pending R2T table
+     - ``fakeregfile_64x64``
+     - 2
+     - 64 entries of 128 bits
+   * - completion ring
+     - ``fakeram_256x64``
+     - 1
+     - 256 entries of 64 bits, single port
+
+The macros cover 4 x 280.9 + 6 x 234.1 + 702.2 = 3,230 um2. Task valid bits,
+the slot pools, the completion ready bits and the flip-flop window of the
+status sequencer are flip-flops, so that a core reset clears every task in one
+cycle and the macros are never swept.
+
+Completions that arrive in command order never touch the single-port ring,
+because the head and the next eight slots are held in flip-flops. A completion
+further ahead costs a ring write and later a ring read. When the head waits in
+the ring, reads go first and new far completions wait in their queues, so that
+the backlog after a slow head drains and the rate returns to one a cycle.
+
+``BITMAP_W`` is 128, the planned width. The first synthesis of the full design
+gave the cell count recorded in the runs, below the 50,000 estimate, so the
+width stays at the top of the accepted range of 64 to 128.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``core_clk``
+     - 1.111 ns
+     - pipelines, queues, segmenter, status sequencer, session registers, MBIST
+   * - ``ring_clk``
+     - 5.0 ns
+     - register ring node
+   * - ``tck``
+     - 40 ns
+     - TAP
+
+The three clocks are mutually asynchronous. ``core_rst_n`` and ``ring_rst_n``
+pass through two-flop reset synchronizers and are then applied synchronously
+through a registered tree. ``trst_n`` clears the TAP asynchronously, as IEEE
+1149.1 requires with ``tck`` stopped, and is released through a synchronizer
+on ``tck``. Crossings use two-flop synchronizers: ring accesses to the core by
+a four-phase handshake whose data registers have no reset, and MBIST start and
+done between ``tck`` and ``core_clk`` as levels, with the fail bits and cycle
+count held stable before done rises.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Settings
+   * - ``func``
+     - core 1.111 ns, ring 5 ns, tck 40 ns, asynchronous
+     - ``scan_mode`` 0, ``scan_en`` 0, BIST select 0
+   * - ``mbist``
+     - as ``func``
+     - ``scan_mode`` 0, ``scan_en`` 0, BIST select 1
+   * - ``tap``
+     - as ``func``
+     - ``scan_mode`` 0, ``scan_en`` 0, BIST select free
+   * - ``shift``
+     - all three at 10 ns, one phase
+     - ``scan_mode`` 1, ``scan_en`` 1
+   * - ``capture``
+     - all three at 10 ns, one phase
+     - ``scan_mode`` 1, ``scan_en`` 0
+
+Test
+----
+
+Every flip-flop is a scan flip-flop, the TAP's included, on 16 chains whose
+lengths are within 2% of each other, ordered by placement within each clock
+domain and clock-gate branch. A lockup latch is placed wherever a chain
+crosses a domain or a branch. Every clock gate takes ``scan_en`` on its test
+enable. MBIST runs March C- (10 operations a word) on all 11 macros at once,
+one operation a core cycle, so the 256-word ring bounds a run at about 2,560
+cycles, well inside the 10,000 allowed.
+
+Floorplan
+---------
+
+The outline is a landscape 3:2 rectangle at 54% utilization after synthesis
+with scan flip-flops. It is fixed at RTL freeze from the measured cell area.
+
+::
+
+   north   ring_* and TAP ports (x 10 to 60 um)
+   +------------------------------------------------------------------+
+   | ring node, TAP,  | P1 state and bitmap macros, north edge | cpl    |
+   | MBIST controller |          pipeline 1 logic              | ring   |
+   | hdr_*  distributor                                        | status | cpl_*
+   | cmd_*            |          pipeline 0 logic              | seg    | desc_*
+   |                  | P0 state and bitmap macros, south edge | R2T    |
+   | core_clk (SW)    |                                        | tx arb |
+   +------------------------------------------------------------------+
+   south   scan_* ports
+
+Each pipeline's four macros sit in a row against its own edge in mirrored
+pairs (R0 and MY), whose M4 pins face a shared channel wide enough for hold
+buffers. No macro is turned by 90 degrees. Input and output registers of every
+port stay near their pins.
+
+The ``core_clk`` spine enters at the southwest corner. Macro clock pins are
+hung on the register tree after it is built. Insertion delay is at most
+350 ps and skew at most 80 ps at every corner.
+
+Signals route on M2 to M7. The power grid has M1 and M2 rails, M5 and M6
+straps, M7 straps and an M8 and M9 mesh fed from bumps on a 50 um pitch,
+aligned to the die's lower left corner at (25, 25) um, VDD and VSS alternating
+in a checkerboard. Each bump is a feed over a 16 um pad on the M9 straps.
+Macros get their own M5 straps over their M4 supply pins.
+
+Budgets
+-------
+
+.. list-table:: Timing budgets at SS, 0.63 V, 100 C
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - register to register
+     - 1,111 ps less 35 ps uncertainty and 5% OCV, about 900 ps of logic and wire
+   * - macro read to register
+     - about 230 ps clock-to-output plus 10% for a typical-only view, so about 700 ps left
+   * - register to macro
+     - about 850 ps through the BIST multiplexer, with 55 ps macro setup
+   * - command and header inputs
+     - 611 and 661 ps from pin to first flip-flop, less uncertainty
+   * - descriptor and completion outputs
+     - 611 and 501 ps from clock to pin, less uncertainty
+
+Hold uses 8 ps of uncertainty at SS and FF. SLVT cells are at most 28% of all
+cells.
+
+The IR limit is 3% of the supply at 1.25 times the heavier of the sustained
+workload and the all-macro MBIST run. Static drop is linear in load, so the
+1.0 load is held to 2.4%. Macro loads are 3 mW for each 128x64 and 256x64
+macro and 2 mW for each 64x64 macro, 27 mW in all. Power and IR runs use
+copies of the macros' Liberty without power tables, made at build time, so
+that the macro load is exactly the specification's and not counted twice.
