@@ -146,7 +146,11 @@ and its completion carries it.
      - the task becomes active
 
 A read or write task takes one of the 64 bitmap slots of its pipeline and
-returns it when it ends. A no-data task takes none.
+returns it when it ends. A no-data task takes none. The distributor judges
+whether a slot is free when it admits the command. A slot comes back 6 cycles
+after the event that ends its task, or that refuses a command that held it, is
+admitted, so a command admitted within those cycles while all 64 slots are in
+use is completed BUSY.
 
 Headers
 -------
@@ -257,10 +261,13 @@ DataSN not yet received. Bit ``datasn mod BITMAP_W`` stands for ``datasn``.
 
    * - Case
      - Outcome
-   * - ``datasn < base``, or its bit is set
+   * - ``datasn < base``, or bit ``datasn mod BITMAP_W`` is set
      - dropped, ``dup``
    * - ``datasn >= base + BITMAP_W``
      - dropped, ``window``
+
+The bit test comes first, so a Data-In beyond the window whose bit position
+holds a received PDU of the window is counted as ``dup``. Both are dropped.
    * - ``datasn > next``
      - bit set; one SNACK for DataSNs ``next`` to ``datasn - 1``; ``next`` becomes ``datasn + 1``
    * - otherwise
@@ -358,7 +365,7 @@ Completions
    * - 62:51
      - ``seq``, the command's sequence number modulo 4096
    * - 63
-     - ``read``: 1 for a read task
+     - ``read``: 1 when the command's ``op`` was 1 (read), whatever the code
 
 Completions are posted in sequence order, one per cycle at most. A completion
 for the head of the order, or one of the next eight, is posted from flip-flops;
@@ -372,8 +379,10 @@ Throughput and latency
 With ``desc_ready`` and ``cpl_ready`` high and the ring idle:
 
 - Each pipeline accepts one event a cycle. Events go to pipeline ``tag[0]``, so
-  a command and a header of opposite tag parity are accepted in one cycle; two
-  events for one pipeline take two cycles, headers first.
+  a command and a header of opposite tag parity are accepted in one cycle. Two
+  events for one pipeline take two cycles: the header goes first, and a command
+  that has waited once goes ahead of the next header, so neither stream can
+  hold the other off.
 - The segmenter sends one Data-Out descriptor a cycle while R2T ranges are
   queued.
 - A header yields its descriptor or SNACK on ``desc_data`` at most 10 cycles
@@ -450,9 +459,10 @@ Counters, ``c`` from 0: ``hdr_bad``, ``hdr_idle``, ``hdr_stale``, ``hdr_range``,
 read back so, and the pipelines use 9 for anything below and 20 for anything
 above.
 
-A ring write to a session with active tasks is legal. Events that reach the
-pipeline's check stage after the core register is written use the new values,
-and earlier ones the old. An R2T range carries its ``T`` with it to the
+A ring write to a session with active tasks is legal. Each event uses the
+session values that its pipeline read a few cycles after admission, so events
+admitted after the core register is written use the new values, those in flight
+may use either, and which one is free. An R2T range carries its ``T`` with it to the
 segmenter.
 
 Test access port
@@ -474,7 +484,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register.
      - 1 bit, ``start``
    * - 0x9
      - MBIST_STATUS
-     - 28 bits, read only
+     - 28 bits, read only; all zeros until ``done``
    * - 0xF and all others
      - BYPASS
      - 1 bit
@@ -550,14 +560,21 @@ rises that the reset synchronizer takes, ``cmd_ready`` and ``hdr_ready`` are
 low and ``desc_valid`` and ``cpl_valid`` are low, so no transfer happens on any
 core stream. After that, the first cycle with ready high accepts a word. A core
 reset does not change the ring node or the TAP. A ring access in progress
-during a core reset is answered with an error.
+during a core reset is answered with an error. The ring node learns that the
+core is out of reset through a synchronizer, so an access that arrives in the
+first 4 ``ring_clk`` cycles after the core reset ends may still be answered
+with an error.
 
 A ring reset alone loses the node's ID and any access in progress, and changes
 nothing in the core. A write that had already been handed to the core is either
-done in full or not done. ``ring_out_valid`` is low in a ring reset.
+done in full or not done. ``ring_out_valid`` is low from the third rising edge of ``ring_clk`` after
+``ring_rst_n`` falls until the reset ends.
 
-``trst_n`` resets the TAP at once, also with ``tck`` stopped, and its release is
-seen on the second rising edge of ``tck``. It does not stop an MBIST run that
+``trst_n`` resets the TAP at once, also with ``tck`` stopped, and sets
+``tdo`` to 0. Its release passes a two-flop synchronizer on ``tck``, so the
+controller first follows ``tms`` on the third rising edge of ``tck`` after
+``trst_n`` rises. Entering Test-Logic-Reset through ``tms`` also loads IDCODE
+and clears ``start``. It does not stop an MBIST run that
 has started. ``scan_mode`` high holds the TAP's reset inactive so that its
 flip-flops shift.
 

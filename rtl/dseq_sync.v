@@ -1,0 +1,17 @@
+module dseq_sync (
+  input  wire clk,
+  input  wire d,
+  output wire q
+);
+
+  reg meta;
+  reg stable;
+
+  always @(posedge clk) begin
+    meta <= d;
+    stable <= meta;
+  end
+
+  assign q = stable;
+
+endmodule
