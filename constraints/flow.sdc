@@ -1,0 +1,33 @@
+set core_period 1111
+set ring_period 5000
+set tck_period 40000
+set here [file dirname [info script]]
+# the flow reads a copy of this file from its own results folder
+if {![file exists $here/clocks.sdc]} {
+  set here [file dirname $::env(SDC_FILE)]
+}
+source $here/clocks.sdc
+
+# scan_mode, scan_en and the BIST select stay free, so that one pass of repair sees mission, shift and MBIST paths
+source $here/ports.sdc
+source $here/resets.sdc
+
+# The three clocks are asynchronous in functional mode, so crossings get a bound of one core period in place of setup.
+# Hold stays timed with the edges aligned, as the tester runs the clocks in scan, so that repair also covers crossings in capture.
+
+# ring requests and write data into the core, asynchronous
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] $core_period
+# register answers and status levels held for the ring side, asynchronous
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] $core_period
+# the MBIST start level from the TAP, asynchronous
+set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_clk] $core_period
+# MBIST done and the status bits it qualifies, asynchronous
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck] $core_period
+
+# scan_mode and scan_en are static in every mode and settle long before the tester pulses a clock,
+# so they start on the core clock, with a bound of half the 10 ns scan period in place of the setup check.
+set_input_delay 0 -clock core_clk [get_ports {scan_mode scan_en}]
+# static test controls, bounded
+set_max_delay -ignore_clock_latency -from [get_ports {scan_mode scan_en}] 5000
+# static test controls, no hold check
+set_false_path -hold -from [get_ports {scan_mode scan_en}]

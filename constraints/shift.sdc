@@ -1,0 +1,14 @@
+# the tester drives all three clocks at 10 ns in one phase, so paths between them are timed as synchronous
+set core_period 10000
+set ring_period 10000
+set tck_period 10000
+set here [file dirname [info script]]
+source $here/clocks.sdc
+
+# test mode, which also hands the resets to the pins
+set_case_analysis 1 [get_ports scan_mode]
+# scan enable at 1: the chains shift
+set_case_analysis 1 [get_ports scan_en]
+
+source $here/ports.sdc
+source $here/resets.sdc
