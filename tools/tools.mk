@@ -1,0 +1,185 @@
+# ---- synthesis, equivalence and simulation ----
+
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+POPPY ?= poppy
+LAYPNR ?= laypnr
+TOP = lichen_dseq
+
+SYNTH_DIR ?= build/synth
+SYNTH_SDC ?= constraints/flow.sdc
+RTL_FILES = $(wildcard rtl/*.v rtl/*.vh)
+UNITS = $(filter-out $(TOP),$(basename $(notdir $(wildcard rtl/*.v))))
+
+NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+MACRO_LIBS = $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64,$(NLDM)/$(macro).lib)
+SLOW_CELL_LIBS = $(foreach vt,RVT LVT SLVT,$(NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(NLDM)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(foreach group,AO OA SIMPLE,$(NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz))
+
+.PHONY: synth synth_units equiv sim sim_netlist
+
+synth: $(SYNTH_DIR)/$(TOP).v
+
+$(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	$(GATESYN) tools/synth.tcl $(TOP) $(SYNTH_DIR) $(SYNTH_SDC) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log
+	cat $(SYNTH_DIR)/cells_by_unit.txt
+
+# each unit alone, at the core period, for an early look at its long paths
+synth_units:
+	mkdir -p $(SYNTH_DIR)/units
+	for unit in $(UNITS); do \
+		$(GATESYN) tools/synth.tcl $$unit $(SYNTH_DIR)/units/$$unit > $(SYNTH_DIR)/units/$$unit.log 2>&1 || exit 1; \
+		grep -h "\\[FLOW-040\\]" $(SYNTH_DIR)/units/$$unit.log | sed "s/^/$$unit: /"; \
+	done
+
+# The last netlist of the layout flow, or the synthesized one, against the RTL. The checker refuses paths through
+# links and inputs in its own folder, so it runs in the real folder with its inputs one level down.
+EQ_DIR ?= build/equiv
+EQ_LAYOUT_DB ?= $(lastword $(wildcard $(foreach stage,2_floorplan 3_3_place_gp 3_place,build/layout/results/asap7/$(TOP)/base/$(stage).odb)))
+EQ_NETLIST ?= $(if $(EQ_LAYOUT_DB),$(EQ_DIR)/layout.v,$(SYNTH_DIR)/$(TOP).v)
+EQ_BUDGET_S ?= 3600
+
+equiv:
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(if $(EQ_LAYOUT_DB),NETLIST_DB=$(EQ_LAYOUT_DB) NETLIST_FILE=$(EQ_NETLIST) $(LAYPNR) -exit tools/write_netlist.tcl > $(EQ_DIR)/layout.log)
+	$(GATESYN) ref --top $(TOP) -I rtl $(foreach lib,$(SLOW_CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) \
+		--remove-port scan_out --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v rtl/*.v > $(EQ_DIR)/ref.log 2>&1
+	tclsh tools/drop_ports.tcl $(EQ_NETLIST) $(EQ_DIR)/in/net.v scan_out
+	if [ -d $(SYNTH_DIR)/stages ]; then cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages; fi
+	tclsh tools/equiv_job.tcl $(EQ_DIR)/job.yaml $(EQ_BUDGET_S) $(SLOW_CELL_LIBS) $(MACRO_LIBS)
+	cd $$(readlink -f $(EQ_DIR)) && $(EQCHECK) --config job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status
+
+# the testbench on the RTL
+SIM_TEST ?= workload
+SIM_SEED ?= 1
+BENCH_FILES = tb/models/dseq_sram_fault_pkg.sv tb/models/asap7_cells.sv \
+	tb/models/fakeregfile_128x64.sv tb/models/fakeregfile_64x64.sv tb/models/fakeram_256x64.sv \
+	$(filter-out tb/lichen_dseq_tb.sv,$(wildcard tb/*.sv)) tb/lichen_dseq_tb.sv
+
+sim:
+	$(POPPY) sim -I rtl -I tb $(BENCH_FILES) $(filter %.v,$(RTL_FILES)) --top lichen_dseq_tb --seed $(SIM_SEED) +test=$(SIM_TEST)
+
+# the same testbench on the synthesized netlist, with cell models made from the slow Liberty
+sim_netlist: $(SYNTH_DIR)/$(TOP).v
+	$(GATESYN) models $(foreach lib,$(SLOW_CELL_LIBS),--lib $(lib)) -o $(SYNTH_DIR)/cell_models.v
+	$(POPPY) sim -nospecify -I rtl -I tb $(BENCH_FILES) $(SYNTH_DIR)/cell_models.v $(SYNTH_DIR)/$(TOP).v \
+		--top lichen_dseq_tb --seed $(SIM_SEED) +test=$(SIM_TEST)
+
+# ---- layout: floorplan to GDS ----
+
+LAYPNR ?= laypnr
+OPENROAD ?= openroad
+LAYOUT_DIR ?= build/layout
+LAYOUT_NETLIST ?= build/synth/lichen_dseq.v
+LAYOUT_SDC ?= constraints/flow.sdc
+LAYOUT_RESULTS = $(LAYOUT_DIR)/results/asap7/lichen_dseq/base
+LAYOUT_LOGS = $(LAYOUT_DIR)/logs/asap7/lichen_dseq/base
+LAYOUT_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+LAYOUT_LEFS = $(LAYOUT_LEF_DIR)/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(LAYOUT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64,$(LAYOUT_LEF_DIR)/$(macro).lef)
+LAYOUT_TYPICAL_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
+LAYOUT_SLOW_LIBS = $(SLOW_CELL_LIBS) $(MACRO_LIBS)
+
+# The stages are run by their do- targets, which look at no file dates; the
+# stage rule below decides what is redone.
+LAYOUT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(abspath $(LAYOUT_DIR)) OPENROAD_EXE=$(shell command -v $(LAYPNR)) \
+	SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) \
+	LAYOUT_SDC_FILE=$(abspath $(LAYOUT_SDC))
+
+# OpenROAD can't read the router's databases, so DEF and Verilog carry the layout onwards
+layout_export = DEF_SOURCE=$(LAYOUT_RESULTS)/$(1).odb DEF_TARGET=$(LAYOUT_DIR)/$(2).def \
+	VERILOG_TARGET=$(LAYOUT_DIR)/$(2).v $(LAYPNR) -exit flow/export_def.tcl > $(LAYOUT_DIR)/$(2).export.log
+
+# A stage is redone when the hash of what it reads differs from the one kept
+# beside its database, whatever the files' dates. Each hash takes in the one of
+# the stage before, so a change reaches every later stage.
+# $(1) database, $(2) files read, $(3) commands, $(4) DEF name
+layout_stage = mkdir -p $(LAYOUT_RESULTS); \
+	hash=$$(cat $(2) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(LAYOUT_RESULTS)/$(1).odb ] && [ "$$(cat $(LAYOUT_RESULTS)/$(1).sha256 2>/dev/null)" = "$$hash" ]; then \
+		echo "$(1): inputs unchanged"; \
+	else \
+		rm -f $(LAYOUT_RESULTS)/$(1).sha256 $(LAYOUT_DIR)/$(4).def; \
+		$(3) || exit 1; \
+		echo $$hash > $(LAYOUT_RESULTS)/$(1).sha256; \
+	fi; \
+	[ -z "$(4)" ] || [ -f $(LAYOUT_DIR)/$(4).def ] || $(call layout_export,$(1),$(4))
+
+LAYOUT_SDC_FILES = $(LAYOUT_SDC) $(filter-out $(LAYOUT_SDC),$(wildcard constraints/*.sdc))
+LAYOUT_CTS_TCL = flow/cts_pre.tcl flow/cts_post.tcl $(LAYOUT_SDC_FILES)
+LAYOUT_ROUTE_TCL = flow/route_pre.tcl
+LAYOUT_FINAL_TCL = flow/final_pre.tcl
+
+.PHONY: layout_netlist floorplan place cts grt route final floorplan_ir floorplan_check placed_check layout_picture
+
+# the netlist and constraints read into the database; synthesis is run by its own target, never from here
+layout_netlist:
+	@$(call layout_stage,1_synth,$(LAYOUT_NETLIST) $(LAYOUT_SDC_FILES) flow/config.mk,\
+		cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v && cp $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc \
+		&& $(LAYOUT_ORFS) do-1_synth,)
+
+floorplan: layout_netlist
+	@$(call layout_stage,2_floorplan,$(LAYOUT_RESULTS)/1_synth.sha256 flow/outline.tcl flow/pins.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl,\
+		OUTLINE_LEFS="$(LAYOUT_LEFS)" OUTLINE_NETLIST=$(LAYOUT_RESULTS)/1_2_yosys.v OUTLINE_TOP=lichen_dseq \
+		OUTLINE_FILE=$(LAYOUT_DIR)/outline.mk $(LAYPNR) -exit flow/outline.tcl > $(LAYOUT_DIR)/outline.log \
+		&& grep '^outline' $(LAYOUT_DIR)/outline.log && $(LAYOUT_ORFS) do-floorplan,floorplan)
+
+place: floorplan
+	@$(call layout_stage,3_place,$(LAYOUT_RESULTS)/2_floorplan.sha256 flow/scan_stitch.tcl,\
+		$(LAYOUT_ORFS) do-place,placed)
+
+cts: place
+	@$(call layout_stage,4_cts,$(LAYOUT_RESULTS)/3_place.sha256 $(LAYOUT_CTS_TCL),\
+		$(LAYOUT_ORFS) do-cts,cts)
+
+grt: cts
+	@$(call layout_stage,5_1_grt,$(LAYOUT_RESULTS)/4_cts.sha256 $(LAYOUT_ROUTE_TCL),\
+		$(LAYOUT_ORFS) do-5_1_grt,grt)
+
+route: grt
+	@$(call layout_stage,5_route,$(LAYOUT_RESULTS)/5_1_grt.sha256,\
+		$(LAYOUT_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,routed)
+
+final: route
+	@$(call layout_stage,6_final,$(LAYOUT_RESULTS)/5_route.sha256 $(LAYOUT_FINAL_TCL),\
+		$(LAYOUT_ORFS) do-finish do-gds,final)
+
+# static IR on the floorplan's grid, in OpenROAD, whose drop analysis takes the M8 and M9 resistance given to it
+floorplan_ir: floorplan
+	LEF_FILES="$(LAYOUT_LEFS)" LIB_FILES="$(LAYOUT_TYPICAL_LIB)" IR_DEF=$(LAYOUT_DIR)/floorplan.def \
+	IR_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl IR_DIR=$(LAYOUT_DIR)/ir \
+	$(OPENROAD) -no_init -threads 4 -exit flow/ir_floorplan.tcl | tee $(LAYOUT_DIR)/ir_floorplan.log | grep '^ir'
+
+# the floorplan's outline and the placed design against the floorplan and scan targets
+floorplan_check:
+	for stage in floorplan placed; do \
+		CHECK_STAGE=$$stage CHECK_DEF=$(LAYOUT_DIR)/$$stage.def LEF_FILES="$(LAYOUT_LEFS)" \
+		LIB_FILES="$(LAYOUT_TYPICAL_LIB)" FLOW_CONFIG=flow/config.mk \
+		$(OPENROAD) -no_init -threads 4 -exit flow/check_floorplan.tcl > $(LAYOUT_DIR)/check_$$stage.log 2>&1; \
+		status=$$?; grep '^check' $(LAYOUT_DIR)/check_$$stage.log; [ $$status -eq 0 ] || exit 1; \
+	done
+
+# constraints, macros and supplies of the placed design
+PLACED_CHECK_DEF ?= $(LAYOUT_DIR)/placed.def
+placed_check:
+	CHECK_DEF=$(PLACED_CHECK_DEF) CHECK_SDC=$(LAYOUT_SDC) LEF_FILES="$(LAYOUT_LEFS)" LIB_FILES="$(LAYOUT_SLOW_LIBS)" \
+	$(OPENROAD) -no_init -threads 4 -exit flow/check_placed.tcl > $(LAYOUT_DIR)/check_placed.log 2>&1; \
+	status=$$?; grep '^placed' $(LAYOUT_DIR)/check_placed.log; exit $$status
+
+layout_picture:
+	LEF_FILES="$(LAYOUT_LEFS)" LIB_FILES="$(LAYOUT_TYPICAL_LIB)" PICTURE_DEF=$(LAYOUT_DIR)/placed.def \
+	PICTURE_FILE=doc/layout.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl
+
+# slack and the worst paths of a stage at the slow corner, with one corner loaded
+REPORT_STAGE ?= placed
+layout_report:
+	REPORT_DB=$(LAYOUT_RESULTS)/$(word 2,$(subst :, ,$(filter $(REPORT_STAGE):%,floorplan:2_floorplan placed:3_place cts:4_cts grt:5_1_grt routed:5_route final:6_final))).odb \
+	REPORT_STAGE=$(REPORT_STAGE) REPORT_SDC=$(LAYOUT_SDC) LIB_FILES="$(LAYOUT_SLOW_LIBS)" \
+	REPORT_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	$(LAYPNR) -threads 8 -exit flow/report_stage.tcl > $(LAYOUT_DIR)/report_$(REPORT_STAGE).log 2>&1; \
+	status=$$?; grep '^report' $(LAYOUT_DIR)/report_$(REPORT_STAGE).log; exit $$status
