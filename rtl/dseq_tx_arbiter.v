@@ -119,19 +119,14 @@ module dseq_tx_arbiter (
         1'b1
     };
 
-    function tag_ended;
-        input [7:0] tag;
-        begin
-            tag_ended = (p0_end_valid && tag == p0_end_tag) || (p1_end_valid && tag == p1_end_tag);
-        end
-    endfunction
-
-    wire seg_killed = tag_ended(seg_desc_data[10:3]);
+    wire [7:0] seg_tag = seg_desc_data[10:3];
+    wire seg_killed = (p0_end_valid && seg_tag == p0_end_tag) || (p1_end_valid && seg_tag == p1_end_tag);
     wire feed_valid = (take0 && !s0_killed) || (take1 && !s1_killed) || (take_seg && !seg_killed);
     wire [127:0] feed_data = (take0 || take1) ? snack_word : seg_desc_data;
 
     // a held word of an ended task is dropped before it reaches the port
-    wire hold_killed = tag_ended(hold_data[10:3]);
+    wire [7:0] hold_tag = hold_data[10:3];
+    wire hold_killed = (p0_end_valid && hold_tag == p0_end_tag) || (p1_end_valid && hold_tag == p1_end_tag);
     wire out_free = !out_valid || desc_ready;
 
     always @(posedge clk) begin

@@ -1,0 +1,22 @@
+# Lichen-DSEQ build. The tool-specific targets (synthesis, layout,
+# simulation, equivalence) live in tools/tools.mk.
+
+include tools/tools.mk
+
+SIGNOFF_CONFIG = signoff/lichen_dseq.toml
+
+.PHONY: all model signoff signoff_early signoff_function
+
+all: place
+
+# protocol and pipeline models, outside CI
+model:
+	$(MAKE) -C model
+
+# the lock, the design rules and the bench on the RTL
+signoff_function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+# constraints and taps on the placed design
+signoff_early: place
+	signoff run $(SIGNOFF_CONFIG) --early build/layout/placed.def

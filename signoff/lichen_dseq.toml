@@ -1,0 +1,64 @@
+include = "signoff/lichen_dseq.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/lichen_dseq.v"
+def = "build/flow/results/asap7/lichen_dseq/base/6_final.def"
+gds = "build/flow/results/asap7/lichen_dseq/base/6_final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# modes, the first is the main one
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+[[mode]]
+name = "tap"
+sdc = ["constraints/tap.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# scan chains are swapped in after the floorplan and stitched after global placement
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops, chains and lockup latches are added by the layout flow"
+
+# port drivers and loads, and the scan ports, which the specification leaves to the block
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
