@@ -306,6 +306,26 @@ its turn, and every R2T range and SNACK of the tag still queued inside the
 block is discarded, however long the transmit stream has been stalled.
 Descriptors and SNACKs already on ``desc_data`` at that edge are sent.
 
+Peer rules
+~~~~~~~~~~
+
+The outcomes above hold when the host and the target keep to these rules,
+which the protocol model assumes.
+
+- The host sends a command's PDU to the target only after ``cmd_ready`` has
+  taken the command, so that no R2T or Data-In reaches an idle tag.
+- The target serves SNACKs also after its SCSI Response, resends in ascending
+  DataSN order, and asks only for DataSNs that it has sent.
+- A SNACK sent on a Response can reach DataSNs at or above ``base + BITMAP_W``.
+  These are accepted as the resent PDUs arrive in order and move ``base`` up.
+  A resent PDU that is lost again leaves the task waiting for an abort.
+- A new R2T does not discard queued ranges of the task's earlier burst, so
+  after a recovery R2T that the target sent on a timeout, the target can get
+  one Data-Out twice, also after its Response. The target drops the second.
+- A descriptor already on ``desc_data`` when its task ends is still sent, and
+  if ``desc_ready`` stays low it can follow the task's completion. It carries
+  the old full Initiator Task Tag, so the target drops it.
+
 Descriptors
 -----------
 

@@ -126,6 +126,17 @@ cycles, so queues of 8 R2T ranges and 8 SNACKs per pipeline keep one event a
 cycle, and the completion queues hold 16 because every short task produces a
 completion.
 
+The task valid flip-flops are written at the end of E2 and read in E2, so
+they need no forwarding. The bitmap slot read from the macro in E1 can be
+stale when a same-task event is one to three cycles ahead; E2 then takes the
+whole state and bitmap from the later stages and discards the bitmap read, so
+the E1 bitmap address itself needs no forwarding. Task state is written back
+for every event of an active task, the bitmap only while the task stays active,
+and an event on an idle tag writes nothing. A new command clears its slot's
+bitmap by its own write-back, so nothing is cleared when a task ends. The
+distributor takes a slot when it admits a data command, and the pipeline
+returns it in E4, for a refused command and for an ended task alike.
+
 Ending a task
 -------------
 
