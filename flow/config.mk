@@ -1,0 +1,68 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = lichen_dseq
+export DESIGN_NICKNAME = lichen_dseq
+export PLATFORM = asap7
+
+# netlist and constraints from synthesis; the stock synthesis step only copies them
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/lichen_dseq.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/flow.sdc
+
+# libraries
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+
+MACRO_NAMES = fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64
+MACRO_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export ADDITIONAL_LEFS += $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS += $(MACRO_LIBS)
+
+# the macros have a typical view only, so it stands in both corners
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# DFFHQx4 has no scan twin; the platform's own list is repeated because it assigns, not appends
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# the register files ship without layout
+export GDS_ALLOW_EMPTY = fake.*
+
+# run
+export NUM_CORES = 8
+export OR_SEED = 1
+
+# floorplan: CORE_AREA and DIE_AREA from the netlist, 54% with every flop at its scan area
+-include $(WORK_HOME)/outline.mk
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACE_HALO = 1.0 1.0
+export MACRO_ROWS_HALO_X = 1.5
+export MACRO_ROWS_HALO_Y = 1.5
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# routing layers: signals on M2 to M7, M8 and M9 carry power only
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
+
+# clock tree: SRAM clock pins are hung on the register tree, and timing is
+# repaired after the constraints are read against the built tree
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 10
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_post.tcl
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl

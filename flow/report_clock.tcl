@@ -1,0 +1,53 @@
+source [file join [file dirname [info script]] report_load.tcl]
+
+set ::env(SDC_FILE) [file normalize $::env(REPORT_SDC)]
+set ::clock_tree_built 1
+read_sdc $::env(REPORT_SDC)
+set_propagated_clock [all_clocks]
+
+# Insertion delay and skew are those of the tree itself, so the derates for
+# variation are taken off.
+unset_timing_derate
+
+# every edge-triggered sink of each clock: flops, SRAMs and lockup latches
+set corner $::env(REPORT_CORNER)
+foreach clock {core_clk ring_clk tck} {
+  set groups {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property [get_lib_cells -of_objects $cell] name]
+    if { [string match DLL* $master] } {
+      set group lockup
+    } elseif { [string match fake* $master] } {
+      set group sram
+    } else {
+      set group flop
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if { ![string is double -strict $arrival] || abs($arrival) > 1e6 } {
+      continue
+    }
+
+    # a register on the falling edge counts from that edge
+    set half [expr {[get_property [get_clocks $clock] period] / 2.0}]
+    if { $arrival >= $half } {
+      set arrival [expr {$arrival - $half}]
+    }
+    dict lappend groups $group [list $arrival [get_full_name $pin]]
+  }
+  set all {}
+  dict for {group entries} $groups {
+    set sorted [lsort -real -index 0 $entries]
+    lassign [lindex $sorted 0] low low_pin
+    lassign [lindex $sorted end] high high_pin
+    puts [format "clock: %s %-8s %-6s %5d sinks, latency %6.1f to %6.1f ps (%s, %s)" $corner $clock $group \
+      [llength $entries] $low $high $low_pin $high_pin]
+    if { $group != "lockup" } {
+      lappend all {*}$entries
+    }
+  }
+  set sorted [lsort -real -index 0 $all]
+  set low [lindex $sorted 0 0]
+  set high [lindex $sorted end 0]
+  puts [format "clock: %s %-8s insertion %.1f ps, skew %.1f ps over flops and SRAMs" $corner $clock $high [expr {$high - $low}]]
+}
