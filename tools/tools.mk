@@ -76,7 +76,6 @@ LAYOUT_DIR ?= build/layout
 LAYOUT_NETLIST ?= build/synth/lichen_dseq.v
 LAYOUT_SDC ?= constraints/flow.sdc
 LAYOUT_RESULTS = $(LAYOUT_DIR)/results/asap7/lichen_dseq/base
-LAYOUT_LOGS = $(LAYOUT_DIR)/logs/asap7/lichen_dseq/base
 LAYOUT_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 LAYOUT_LEFS = $(LAYOUT_LEF_DIR)/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(LAYOUT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -89,7 +88,7 @@ LAYOUT_SLOW_LIBS = $(SLOW_CELL_LIBS) $(MACRO_LIBS)
 LAYOUT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(abspath $(LAYOUT_DIR)) OPENROAD_EXE=$(shell command -v $(LAYPNR)) \
 	SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) \
-	LAYOUT_SDC_FILE=$(abspath $(LAYOUT_SDC))
+	LAYOUT_SDC_FILE=$(abspath $(LAYOUT_SDC)) POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/route_repair.tcl
 
 # OpenROAD can't read the router's databases, so DEF and Verilog carry the layout onwards
 layout_export = DEF_SOURCE=$(LAYOUT_RESULTS)/$(1).odb DEF_TARGET=$(LAYOUT_DIR)/$(2).def \
@@ -112,10 +111,11 @@ layout_stage = mkdir -p $(LAYOUT_RESULTS); \
 
 LAYOUT_SDC_FILES = $(LAYOUT_SDC) $(filter-out $(LAYOUT_SDC),$(wildcard constraints/*.sdc))
 LAYOUT_CTS_TCL = flow/cts_pre.tcl flow/cts_post.tcl $(LAYOUT_SDC_FILES)
-LAYOUT_ROUTE_TCL = flow/route_pre.tcl
+LAYOUT_ROUTE_TCL = flow/route_pre.tcl flow/route_post.tcl
 LAYOUT_FINAL_TCL = flow/final_pre.tcl
 
-.PHONY: layout_netlist floorplan place cts grt route final floorplan_ir floorplan_check placed_check layout_picture
+.PHONY: layout_netlist floorplan place cts grt route final floorplan_ir floorplan_check placed_check layout_picture \
+	layout_report
 
 # the netlist and constraints read into the database; synthesis is run by its own target, never from here
 layout_netlist:
@@ -130,7 +130,7 @@ floorplan: layout_netlist
 		&& grep '^outline' $(LAYOUT_DIR)/outline.log && $(LAYOUT_ORFS) do-floorplan,floorplan)
 
 place: floorplan
-	@$(call layout_stage,3_place,$(LAYOUT_RESULTS)/2_floorplan.sha256 flow/scan_stitch.tcl,\
+	@$(call layout_stage,3_place,$(LAYOUT_RESULTS)/2_floorplan.sha256 flow/global_place_post.tcl flow/scan_stitch.tcl,\
 		$(LAYOUT_ORFS) do-place,placed)
 
 cts: place
@@ -142,7 +142,7 @@ grt: cts
 		$(LAYOUT_ORFS) do-5_1_grt,grt)
 
 route: grt
-	@$(call layout_stage,5_route,$(LAYOUT_RESULTS)/5_1_grt.sha256,\
+	@$(call layout_stage,5_route,$(LAYOUT_RESULTS)/5_1_grt.sha256 tools/route_repair.tcl,\
 		$(LAYOUT_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,routed)
 
 final: route
@@ -173,13 +173,27 @@ placed_check:
 
 layout_picture:
 	LEF_FILES="$(LAYOUT_LEFS)" LIB_FILES="$(LAYOUT_TYPICAL_LIB)" PICTURE_DEF=$(LAYOUT_DIR)/placed.def \
-	PICTURE_FILE=doc/layout.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl
+	PICTURE_FILE=$(LAYOUT_DIR)/layout.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl
+	convert $(LAYOUT_DIR)/layout.png -resize 600x -colors 32 doc/layout.png
 
-# slack and the worst paths of a stage at the slow corner, with one corner loaded
+# slack and the worst paths, and insertion delay and skew of the trees, of a
+# stage at each corner, with that corner alone loaded
 REPORT_STAGE ?= placed
+REPORT_CORNERS ?= slow fast
+FAST_CELL_LIBS = $(subst _SS_,_FF_,$(SLOW_CELL_LIBS))
+layout_stage_db = $(LAYOUT_RESULTS)/$(word 2,$(subst :, ,$(filter $(REPORT_STAGE):%,floorplan:2_floorplan \
+	placed:3_place cts:4_cts grt:5_1_grt routed:5_route final:6_final))).odb
+
 layout_report:
-	REPORT_DB=$(LAYOUT_RESULTS)/$(word 2,$(subst :, ,$(filter $(REPORT_STAGE):%,floorplan:2_floorplan placed:3_place cts:4_cts grt:5_1_grt routed:5_route final:6_final))).odb \
-	REPORT_STAGE=$(REPORT_STAGE) REPORT_SDC=$(LAYOUT_SDC) LIB_FILES="$(LAYOUT_SLOW_LIBS)" \
-	REPORT_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
-	$(LAYPNR) -threads 8 -exit flow/report_stage.tcl > $(LAYOUT_DIR)/report_$(REPORT_STAGE).log 2>&1; \
-	status=$$?; grep '^report' $(LAYOUT_DIR)/report_$(REPORT_STAGE).log; exit $$status
+	for corner in $(REPORT_CORNERS); do \
+		libs="$(SLOW_CELL_LIBS) $(MACRO_LIBS)"; [ $$corner = fast ] && libs="$(FAST_CELL_LIBS) $(MACRO_LIBS)"; \
+		for script in report_stage report_clock; do \
+			[ $$script = report_clock ] && [ $(REPORT_STAGE) = placed ] && continue; \
+			log=$(LAYOUT_DIR)/$${script}_$(REPORT_STAGE)_$$corner.log; \
+			REPORT_DB=$(layout_stage_db) REPORT_STAGE=$(REPORT_STAGE) REPORT_CORNER=$$corner REPORT_SDC=$(LAYOUT_SDC) \
+			LIB_FILES="$$libs" REPORT_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+			REPORT_RCX=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+			$(LAYPNR) -threads 8 -exit flow/$$script.tcl > $$log 2>&1 || { tail -3 $$log; exit 1; }; \
+			grep '^report: \|^clock: ' $$log; \
+		done; \
+	done
