@@ -575,10 +575,15 @@ Resets
      - 10 ns, with ``tck`` running or stopped
      - the TAP controller (Test-Logic-Reset), the instruction register (IDCODE) and ``start``
 
-Each reset acts alone. While ``core_rst_n`` is low, and for the 4 cycles after it
-rises that the reset synchronizer takes, ``cmd_ready`` and ``hdr_ready`` are
-low and ``desc_valid`` and ``cpl_valid`` are low, so no transfer happens on any
-core stream. After that, the first cycle with ready high accepts a word. A core
+Each reset acts alone. ``core_rst_n`` reaches the core logic through a
+two-flop synchronizer and a registered tree. Count the rising edges of
+``core_clk`` from the first one at which ``core_rst_n`` is sampled low as
+edge 1. Words transferred at edges 1 to 3 are lost with the reset. From edge
+4 on, ``cmd_ready``, ``hdr_ready``, ``desc_valid`` and ``cpl_valid`` are low,
+so no transfer happens on any core stream, until the reset ends. Count again
+from the first edge at which ``core_rst_n`` is sampled high as edge 1: the
+four signals stay low through edge 4, and the first transfer can happen at
+edge 5. After that, the first cycle with ready high accepts a word. A core
 reset does not change the ring node or the TAP. A ring access in progress
 during a core reset is answered with an error. The ring node learns that the
 core is out of reset through a synchronizer, so an access that arrives in the

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/lichen_dseq.v"
-def = "build/flow/results/asap7/lichen_dseq/base/6_final.def"
-gds = "build/flow/results/asap7/lichen_dseq/base/6_final.gds"
+def = "build/layout/results/asap7/lichen_dseq/base/6_final.def"
+gds = "build/layout/results/asap7/lichen_dseq/base/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
