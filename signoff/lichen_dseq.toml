@@ -1,4 +1,4 @@
-include = "signoff/lichen_dseq.limits.toml"
+include = ["signoff/lichen_dseq.limits.toml", "signoff/lichen_dseq.bumps.toml"]
 design = "design.json"
 
 [files]
@@ -9,14 +9,20 @@ gds = "build/layout/results/asap7/lichen_dseq/base/6_final.gds"
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
+# the platform view without its power tables, so that power counts the specification's macro load once
+lib = { slow = "build/views/fakeregfile_128x64.lib", typical = "build/views/fakeregfile_128x64.lib", fast = "build/views/fakeregfile_128x64.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
+# the platform view without its power tables, so that power counts the specification's macro load once
+lib = { slow = "build/views/fakeregfile_64x64.lib", typical = "build/views/fakeregfile_64x64.lib", fast = "build/views/fakeregfile_64x64.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
+# the platform view without its power tables, so that power counts the specification's macro load once
+lib = { slow = "build/views/fakeram_256x64.lib", typical = "build/views/fakeram_256x64.lib", fast = "build/views/fakeram_256x64.lib" }
 
 # modes, the first is the main one
 [[mode]]
