@@ -591,7 +591,9 @@ first 4 ``ring_clk`` cycles after the core reset ends may still be answered
 with an error.
 
 A ring reset alone loses the node's ID and any access in progress, and changes
-nothing in the core. A write that had already been handed to the core is either
+nothing in the core. ``ring_rst_n`` passes a two-flop synchronizer, so the node
+takes packets again from the fourth rising edge of ``ring_clk`` after
+``ring_rst_n`` rises; a packet that arrives earlier is lost. A write that had already been handed to the core is either
 done in full or not done. ``ring_out_valid`` is low from the third rising edge of ``ring_clk`` after
 ``ring_rst_n`` falls until the reset ends.
 

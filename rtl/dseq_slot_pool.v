@@ -23,8 +23,10 @@ module dseq_slot_pool (
     end
   end
 
+  // The freed slot number is a data register without reset, so it is only
+  // decoded when free_valid says it holds a slot.
   wire [63:0] taken = {63'd0, take & avail} << slot;
-  wire [63:0] freed = {63'd0, free_valid} << free_slot;
+  wire [63:0] freed = free_valid ? ({63'd0, 1'b1} << free_slot) : 64'd0;
 
   always @(posedge clk) begin
     if (rst)

@@ -1,6 +1,7 @@
 module dseq_status_seq (
     input wire clk,
     input wire rst,
+    input wire valid_rst,
     input wire scan_en,
     input wire mbist_lock,
 
@@ -279,8 +280,10 @@ module dseq_status_seq (
     wire spare_pop = out_free && !spare_empty;
     wire spare_push = stage_valid && !(out_free && spare_empty);
 
+    // The output takes the reset one cycle ahead of the unit, as the input
+    // ready does, so that no word leaves at an edge where the unit is in reset.
     always @(posedge clk) begin
-        if (rst || mbist_lock) begin
+        if (rst || valid_rst || mbist_lock) begin
             out_valid <= 1'b0;
             spare_count <= 2'd0;
             spare_wr <= 1'b0;

@@ -1,6 +1,7 @@
 module dseq_tx_arbiter (
     input wire clk,
     input wire rst,
+    input wire valid_rst,
     input wire scan_en,
     input wire mbist_lock,
 
@@ -129,8 +130,10 @@ module dseq_tx_arbiter (
     wire hold_killed = (p0_end_valid && hold_tag == p0_end_tag) || (p1_end_valid && hold_tag == p1_end_tag);
     wire out_free = !out_valid || desc_ready;
 
+    // The output takes the reset one cycle ahead of the unit, as the input
+    // ready does, so that no word leaves at an edge where the unit is in reset.
     always @(posedge clk) begin
-        if (rst || mbist_lock) begin
+        if (rst || valid_rst || mbist_lock) begin
             out_valid <= 1'b0;
             hold_valid <= 1'b0;
         end else if (out_free) begin

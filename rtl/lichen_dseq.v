@@ -397,6 +397,7 @@ module lichen_dseq (
     dseq_tx_arbiter u_tx_arbiter (
         .clk(core_clk),
         .rst(rst_tx_arbiter),
+        .valid_rst(core_rst),
         .scan_en(scan_en),
         .mbist_lock(mbist_lock),
         .p0_snack_valid(p0_snack_valid),
@@ -420,6 +421,7 @@ module lichen_dseq (
     dseq_status_seq u_status_seq (
         .clk(core_clk),
         .rst(rst_status_seq),
+        .valid_rst(core_rst),
         .scan_en(scan_en),
         .mbist_lock(mbist_lock),
         .p0_cpl_valid(p0_cpl_valid),
