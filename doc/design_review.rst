@@ -19,27 +19,27 @@ Bench runs are named by their plusargs.
      - Short tasks at one command and one Response a cycle each took a ring write and a ring read on the single-port completion ring, so the event rate fell to about 50%.
      - serious
      - The head and the next eight slots are held in flip-flops; in-order completions never touch the ring.
-     - ``test=workload`` (event rate), ``test=completions`` (reordered order and half rate)
+     - ``test=workload`` (event rate), ``test=slots`` (reordered completions, order and about half rate)
    * - DR-2
      - Read sequences after a lost PDU were dropped as outside the first burst and never requested again.
      - serious
      - Reads use a window of ``BITMAP_W`` DataSNs from the lowest missing one; bursts bound only R2T bitmaps.
-     - ``test=reads``; protocol model variant
+     - ``test=reads``; protocol model, variant 1
    * - DR-3
      - A Response with two gaps open needed two SNACKs, the pipeline sent one, and the completion waited for ever.
      - serious
      - A Response sends one SNACK from the lowest missing DataSN to ExpDataSN minus 1; repeats are dropped as duplicates.
-     - ``test=reads``
+     - ``test=reads`` (a Response with two gaps open); protocol model, variant 5
    * - DR-4
      - A write waiting for a bitmap slot blocked the abort behind it that would have freed the ring head.
      - serious
      - A data command that finds no free slot is completed at once with BUSY.
-     - ``test=abort`` (slot exhaustion, then a data command and an abort)
+     - ``test=slots`` (all 64 slots taken, then a data command and an abort behind it)
    * - DR-5
      - An abort left the task's R2T ranges queued, and a reissued tag could take their descriptors.
      - serious
      - Every queued range and SNACK of an ended tag is killed by a tag match in the cycle the task ends.
-     - ``test=abort``
+     - ``test=abort`` (abort in mid-burst with a recovery range and a SNACK queued, tag reused at once)
    * - DR-6
      - MBIST could start over live traffic, restart after the core reset from a start level left at 1, or run from a power-up value.
      - serious
@@ -49,27 +49,27 @@ Bench runs are named by their plusargs.
      - A synchronously applied ``trst_n`` could not reset the TAP with ``tck`` stopped.
      - serious
      - ``trst_n`` clears the TAP, instruction register and MBIST control asynchronously and is released through a synchronizer.
-     - ``test=tap``; four-state reset simulation
+     - ``test=tap`` (``trst_n`` pulsed with ``tck`` stopped); every run in the four-state simulator
    * - DR-8
      - Macro power was counted twice, from the platform Liberty and from the specification's load.
      - serious
      - Power and IR runs use build-time copies of the macro Liberty without power tables.
-     - power run record (not yet run)
+     - sign-off power run on the macro views without power tables (R04)
    * - DR-9
      - At about 3 W/mm2 the scaled IR drop was over the 2.4% that the 1.0 load may take.
      - minor
      - The grid is sized by an IR run on the floorplan with bump-pad feeds on a 50 um checkerboard.
-     - floorplan IR run
+     - floorplan IR run (R02), sign-off IR (R04)
    * - DR-10
      - A fail bit set in the cycle that done rose could be read late.
      - minor
      - Fail bits settle a cycle before done; the TAP reads them after the synchronized done.
-     - ``test=mbist_fault``
+     - ``test=mbist`` (a stuck bit in each kind of macro)
    * - DR-11
      - A ceiling of 100,000 cells lets a netlist of 150,000 pass the size check.
      - minor
      - None: the ceiling is twice an estimate that synthesis settings alone move by half, and the die area fixed at RTL freeze bounds the area.
-     - first synthesis run record
+     - first synthesis (R01)
 
 .. list-table:: Second review
    :header-rows: 1
@@ -84,22 +84,22 @@ Bench runs are named by their plusargs.
      - Late PDUs of a finished task, or a late Response after an abort, were taken as those of the tag's next task, which then completed with good status and wrong data.
      - serious
      - Headers are matched by the full 32-bit Initiator Task Tag stored in task state; a stale one is dropped and counted.
-     - ``test=reads``, ``test=abort``
+     - ``test=reads`` (late headers before and after the tag's reuse); protocol model, variant 4
    * - R2-2
      - The read window's new base was found one stage after the merge, so a Data-In in the next cycle was dropped as outside the window.
      - serious
      - The base advance and the clearing of passed bits are part of the one-cycle loop in E2.
-     - ``test=reads``; pipeline model; placed timing of the loop
+     - ``test=reads`` (Data-In 0 fills the window, Data-In 128 in the next cycle); pipeline model, variant 1
    * - R2-3
      - A second recovery R2T for the same PDU found its bit already clear, was dropped, and the write hung.
      - serious
      - A recovery R2T is checked against the open burst's stored offset and length, whatever its bits.
-     - ``test=writes``
+     - ``test=writes`` (one PDU asked for three times); protocol model, variant 2
    * - R2-4
      - The two-bit generation wrapped while an old R2T stayed queued behind a stalled ``desc_ready``, and the fourth reuse of the tag took its descriptors.
      - serious
      - Queued ranges and SNACKs carry a dead bit set by a tag match when the task ends.
-     - ``test=abort``
+     - ``test=abort`` (one tag aborted and reused five times with ``desc_ready`` low); protocol model, variant 3
    * - R2-5
      - A second ring write arriving while the first was crossing to the core had no ready to hold it off and could be lost.
      - serious
@@ -109,4 +109,4 @@ Bench runs are named by their plusargs.
      - After a slow head, completions kept arriving outside the flip-flop window, and the single-port ring held the event rate at half.
      - serious
      - Ring reads go first while the head waits in the ring; far completions wait in their queues until they fall inside the window.
-     - ``test=workload`` (slow-head phase)
+     - ``test=workload`` (a read held 30 cycles at the head, then the event rate)
