@@ -5,7 +5,7 @@ include tools/tools.mk
 
 SIGNOFF_CONFIG = signoff/lichen_dseq.toml
 
-.PHONY: all model signoff signoff_early signoff_function views
+.PHONY: all model signoff signoff_early signoff_function views scan_chains vt_share
 
 all: place
 
@@ -29,3 +29,22 @@ views: $(MACRO_VIEWS)
 build/views/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/macro_liberty.py
 	mkdir -p build/views
 	python3 scripts/macro_liberty.py $< $@
+
+# scan chains of the final layout, and their description for hand-off
+SCAN_DEF ?= $(LAYOUT_DIR)/final.def
+HANDOFF_DIR ?= build/handoff
+SCAN_CHAINS = $(HANDOFF_DIR)/scan_chains.txt
+
+scan_chains:
+	mkdir -p $(HANDOFF_DIR)
+	LEF_FILES="$(LAYOUT_LEFS)" LIB_FILES="$(SLOW_CELL_LIBS)" SCAN_DEF=$(SCAN_DEF) SCAN_REPORT=$(SCAN_CHAINS) \
+	$(OPENROAD) -no_init -threads 4 -exit scripts/scan_chains.tcl > $(HANDOFF_DIR)/scan_chains.log 2>&1; \
+	status=$$?; grep '^scan' $(HANDOFF_DIR)/scan_chains.log; exit $$status
+
+# SLVT share of the cells and utilization of the final layout
+VT_DEF ?= $(LAYOUT_DIR)/final.def
+
+vt_share:
+	mkdir -p $(HANDOFF_DIR)
+	LEF_FILES="$(LAYOUT_LEFS)" VT_DEF=$(VT_DEF) $(OPENROAD) -no_init -threads 4 -exit scripts/vt_share.tcl \
+		> $(HANDOFF_DIR)/vt_share.log 2>&1; status=$$?; grep '^vt\|^FIGURE' $(HANDOFF_DIR)/vt_share.log; exit $$status

@@ -1,0 +1,264 @@
+Lichen-DSEQ test modes and scan chains
+======================================
+
+Lichen-DSEQ has full scan. Every flip-flop is on one of 16 scan chains, and
+each chain runs from ``scan_in[i]`` to ``scan_out[i]``. The layout flow swaps
+each flip-flop for its scan twin (``SDFHx1``, whose only output is ``QN``)
+after the floorplan and stitches the chains by placement after global
+placement. Within a chain, flip-flops are grouped by clock and by clock-gate
+branch. A lockup latch (``DLLx1``, transparent while its clock is low) is
+placed on the launching clock wherever a chain passes from one group to the
+next. Every clock gate (``ICGx1``) takes ``scan_en`` on its test enable, so all
+gated clocks run while the chains shift. The TAP's twelve flip-flops with
+asynchronous reset have no scan twin, so the TAP carries its own scan
+multiplexers and forms a segment at the head of chain 15.
+
+Memory BIST and TAP access are described in the Test access port section of
+the Lichen-DSEQ interface specification.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+     - Use
+   * - ``func``
+     - 0
+     - 0
+     - core 1.111 ns, ring 5 ns, tck 40 ns, asynchronous
+     - normal operation
+   * - ``mbist``
+     - 0
+     - 0
+     - as ``func``
+     - March C- on all 11 macros, started and read through the TAP
+   * - ``tap``
+     - 0
+     - 0
+     - as ``func``
+     - TAP access while the core runs
+   * - ``shift``
+     - 1
+     - 1
+     - all three at 10 ns, one phase
+     - load and unload the chains
+   * - ``capture``
+     - 1
+     - 0
+     - all three at 10 ns, one phase
+     - flip-flops take their functional inputs
+
+With ``scan_mode`` at 1, ``core_rst_n`` and ``ring_rst_n`` bypass their
+synchronizers and act on their logic directly, and the TAP's asynchronous
+reset is held inactive whatever ``trst_n`` is. The resets are therefore free
+while the chains shift. In capture they are test inputs like any other: 1 for
+functional capture, 0 to capture the reset state.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Shift
+     - Capture
+   * - ``scan_mode``
+     - in
+     - 1
+     - 1
+   * - ``scan_en``
+     - in
+     - 1
+     - 0
+   * - ``scan_in[15:0]``
+     - in
+     - chain data, changed after the rising edge
+     - don't care
+   * - ``scan_out[15:0]``
+     - out
+     - chain data, strobed before the next rising edge
+     - not used
+   * - ``core_clk``, ``ring_clk``, ``tck``
+     - in
+     - one 10 ns waveform on all three
+     - one 10 ns waveform on all three
+   * - ``core_rst_n``, ``ring_rst_n``
+     - in
+     - don't care
+     - test data
+   * - ``trst_n``
+     - in
+     - don't care
+     - don't care
+   * - functional inputs
+     - in
+     - don't care
+     - test data
+
+The scan ports sit on the south edge.
+
+Shifting
+--------
+
+Set ``scan_mode`` and ``scan_en`` to 1 and run the three clocks together at
+10 ns. Change ``scan_in`` after each rising edge and strobe ``scan_out``
+before the next one. A bit applied after rising edge ``k`` appears at
+``scan_out`` after edge ``k + S``, where ``S`` is the chain's shift count in
+the table below. Every chain holds an odd number of inversions, so
+``scan_out`` returns the complement of what was shifted in. A full load or
+unload takes 797 cycles, 7.97 us at 100 MHz.
+
+To capture, set ``scan_en`` to 0, give one rising edge on all three clocks,
+and set ``scan_en`` back to 1 before the next edge. Signal paths between the
+three clocks are timed as synchronous in capture, because they share one
+waveform.
+
+Chains
+------
+
+.. list-table:: Scan chains of the final layout
+   :header-rows: 1
+
+   * - Chain
+     - Length
+     - Shift count
+     - ``scan_out``
+     - Lockup latches
+     - Clocks, in shift order
+   * - 0
+     - 797
+     - 797
+     - inverted
+     - 13
+     - ``core_clk`` (689 flip-flops), ``ring_clk`` (108)
+   * - 1 to 14
+     - 797 each
+     - 797
+     - inverted
+     - 11, 13, 13, 15, 8, 6, 7, 3, 3, 5, 1, 7, 1, 0
+     - ``core_clk``
+   * - 15
+     - 797
+     - 796
+     - inverted
+     - 2
+     - ``tck`` (50 flip-flops, the TAP segment first), ``core_clk`` (747)
+
+The chains hold 12,752 flip-flops: 12,740 scan flip-flops and the 12 of the
+TAP segment. Their lengths are equal, inside the 2% that the specification
+allows. Of the 108 lockup latches, 106 sit where a chain passes from one
+clock-gate branch to another on the same clock, one between ``core_clk`` and
+``ring_clk`` on chain 0, and one between the gated ``tck`` branch of the TAP's
+data register and ``core_clk`` on chain 15. The flow's repair has resized 39
+of them to ``DLLx2``. No chain ends on the first stage of a synchronizer.
+
+TAP segment
+-----------
+
+The TAP's flip-flops are reset by ``trst_n`` with ``tck`` stopped, as IEEE
+1149.1 requires, and the library has no scan flip-flop with an asynchronous
+reset. The RTL gives each of them a multiplexer on ``scan_en`` instead, and
+joins them into a fixed segment from ``scan_in[15]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Position
+     - Flip-flop
+     - Edge of ``tck``
+   * - 1
+     - ``tdo_q``
+     - falling
+   * - 2, 3
+     - ``trst_sync[0]``, ``trst_sync[1]``
+     - rising
+   * - 4 to 7
+     - ``state[0]`` to ``state[3]``
+     - rising
+   * - 8 to 11
+     - ``ir[0]`` to ``ir[3]``
+     - rising
+   * - 12
+     - ``start``
+     - rising
+
+The stitched part of chain 15 goes on from ``start``. Because ``tdo_q`` takes
+its bit on the falling edge that follows the change on ``scan_in[15]``, it
+adds no shift cycle, and chain 15 shifts in 796 cycles for its 797
+flip-flops.
+
+Chain description
+-----------------
+
+``make scan_chains`` traces the chains on the final DEF and writes the
+hand-off description, ``build/handoff/scan_chains.txt``. It lists the test
+modes and ports, and for each chain a line with its length, shift count,
+output polarity and lockup count, the clock groups in shift order, each lockup
+latch with the groups it joins, and every cell in shift order with its
+master, the phase in which it takes data and its clock group. A clock group
+is the clock port, followed by the clock gate that drives the cell where
+there is one.
+
+The trace starts at ``scan_in[i]`` and follows each net to the scan input of
+the next element, through any cell that shift mode leaves sensitized.
+``scan_mode``, ``scan_en`` and the tie cells are propagated as constants
+first, so the trace passes through the TAP's multiplexers and the buffers and
+inverters that repair added, and counts the inversions on the way. The target
+fails if a chain is broken, branches or loops, if a flip-flop is on no chain,
+if lengths differ by more than 2%, if a chain passes between clock groups
+without a lockup latch on the launching clock, if a chain ends on a
+synchronizer's first stage, or if a scan enable or clock gate is not held
+enabled in shift.
+
+``make scan_sim`` shifts a random pattern of 861 bits through every chain
+of the final netlist in four-state simulation, with the clocks and settings of
+shift mode. It reads the shift counts and polarities from the chain
+description, and fails unless every ``scan_out`` returns its pattern, or the
+complement, after exactly that many cycles. Cell models are made from the slow
+Liberty at build time. The simulation has no delays, so it checks the
+connections and the lockup latch and clock gate behaviour, not shift hold
+timing, which sign-off checks in the ``shift`` mode.
+
+Results
+-------
+
+The figures above come from ``make scan_chains`` and ``make scan_sim`` on the
+final layout built from commit 0501842 (12,752 flip-flops, 108 lockup latches).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - chains traced
+     - 16 of 16, every flip-flop on a chain
+   * - lengths
+     - 797 to 797
+   * - shift count
+     - 797, and 796 on chain 15
+   * - ``scan_out`` polarity
+     - inverted on every chain
+   * - crossings without a lockup latch
+     - none
+   * - chain ending on a synchronizer first stage
+     - none
+   * - shift simulation
+     - pass, 861 bits on each chain, no mismatch
+
+Each check was also run on a damaged copy of that layout. A DEF with the scan
+input of one flip-flop of chain 7 cut off failed with chain 7 broken after
+403 elements. A DEF with the lockup latch between ``tck`` and ``core_clk`` on
+chain 15 bypassed failed with a crossing without a lockup latch. A DEF whose
+``scan_out[15]`` was moved to the first stage of the TAP's done synchronizer
+failed on the chain end. A netlist with the scan inputs of two neighbouring
+flip-flops of chain 5 swapped failed the shift simulation on chain 5, with
+416 of 861 bits wrong.
+
+Not checked here: capture-mode simulation, ATPG and fault coverage.

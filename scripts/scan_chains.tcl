@@ -1,0 +1,588 @@
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_def $::env(SCAN_DEF)
+
+set block [ord::get_db_block]
+set chain_count 16
+set faults 0
+
+proc fault { message } {
+  puts "scan: FAIL $message"
+  incr ::faults
+}
+
+# cell functions
+# Each cell's outputs are kept as Tcl expressions over its input pins. A cell
+# whose outputs read an internal state (flops, latches, clock gates) or that
+# has no Liberty view counts as sequential or physical and is never traced through.
+proc cell_info { master } {
+  if { [info exists ::cell_infos($master)] } {
+    return $::cell_infos($master)
+  }
+  set kind other
+  set outputs {}
+  set cell [lindex [get_lib_cells -quiet */$master] 0]
+  if { $cell != "" } {
+    set kind comb
+    set iterator [$cell liberty_port_iterator]
+    while { [$iterator has_next] } {
+      set port [$iterator next]
+      if { [sta::liberty_port_direction $port] != "output" } {
+        continue
+      }
+      set function [$port function]
+      if { $function == "" || [regexp {IQ} $function] } {
+        set kind sequential
+        continue
+      }
+      regsub -all {[A-Za-z_][A-Za-z0-9_]*} $function {$v(&)} expression
+      set expression [string map {* && + ||} $expression]
+      set inputs [lsort -unique [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*} $function]]
+      lappend outputs [list [$port bus_name] $expression $inputs]
+    }
+    $iterator finish
+  }
+  if { $kind != "comb" } {
+    set outputs {}
+  }
+  set ::cell_infos($master) [list $kind $outputs]
+  return $::cell_infos($master)
+}
+
+proc evaluate { expression values } {
+  array set v $values
+  return [expr $expression]
+}
+
+proc pin_net { inst pin } {
+  set iterm [$inst findITerm $pin]
+  if { $iterm == "NULL" } {
+    return "NULL"
+  }
+  return [$iterm getNet]
+}
+
+# known values of the inputs, and the inputs left unknown
+proc input_values { inst inputs } {
+  set known {}
+  set unknown {}
+  foreach pin $inputs {
+    set net [pin_net $inst $pin]
+    if { $net != "NULL" && [info exists ::constant($net)] } {
+      lappend known $pin $::constant($net)
+    } else {
+      lappend unknown $pin
+    }
+  }
+  return [list $known $unknown]
+}
+
+# the one value of an output over every value of its unknown inputs, or X
+proc constant_output { inst expression inputs } {
+  lassign [input_values $inst $inputs] known unknown
+  if { [llength $unknown] > 10 } {
+    return X
+  }
+  set result ""
+  for {set code 0} {$code < (1 << [llength $unknown])} {incr code} {
+    set values $known
+    set bit 0
+    foreach pin $unknown {
+      lappend values $pin [expr {($code >> $bit) & 1}]
+      incr bit
+    }
+    set value [evaluate $expression $values]
+    if { $result == "" } {
+      set result $value
+    } elseif { $result != $value } {
+      return X
+    }
+  }
+  return $result
+}
+
+# the net that a net copies through buffers and inverters, and the inversion
+proc signal_of { net } {
+  set polarity 0
+  for {set depth 0} {$depth < 16 && $net != "NULL"} {incr depth} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "NULL" } {
+      break
+    }
+    lassign [cell_info [[$driver getMaster] getName]] kind outputs
+    if { $kind != "comb" || [llength $outputs] != 1 || [llength [lindex $outputs 0 2]] != 1 } {
+      break
+    }
+    lassign [lindex $outputs 0] pin expression inputs
+    set polarity [expr {$polarity ^ [regexp {!} $expression]}]
+    set net [pin_net $driver [lindex $inputs 0]]
+  }
+  return [list $net $polarity]
+}
+
+# 0 or 1 for an output that follows the input, or its inverse, whatever the
+# unknown inputs are; -1 otherwise. Inputs that copy the same signal as the
+# input take its value, because repair often splits a net into buffered copies
+# that meet again on one gate.
+proc sensitized { inst pin expression inputs } {
+  if { $pin ni $inputs } {
+    return -1
+  }
+  set others [lsearch -all -inline -not -exact $inputs $pin]
+  lassign [input_values $inst $others] known unknown
+  lassign [signal_of [pin_net $inst $pin]] source own_polarity
+  set linked {}
+  set free {}
+  foreach other $unknown {
+    lassign [signal_of [pin_net $inst $other]] other_source other_polarity
+    if { $other_source != "NULL" && $other_source == $source } {
+      lappend linked $other [expr {$own_polarity ^ $other_polarity}]
+    } else {
+      lappend free $other
+    }
+  }
+  if { [llength $free] > 10 } {
+    return -1
+  }
+  set polarity -1
+  for {set code 0} {$code < (1 << [llength $free])} {incr code} {
+    set values $known
+    set bit 0
+    foreach other $free {
+      lappend values $other [expr {($code >> $bit) & 1}]
+      incr bit
+    }
+    set results {}
+    foreach value {1 0} {
+      set all [concat $values [list $pin $value]]
+      foreach {other relative} $linked {
+        lappend all $other [expr {$value ^ $relative}]
+      }
+      lappend results [evaluate $expression $all]
+    }
+    lassign $results high low
+    if { $high == $low } {
+      return -1
+    }
+    set inverted [expr {$high ? 0 : 1}]
+    if { $polarity == -1 } {
+      set polarity $inverted
+    } elseif { $polarity != $inverted } {
+      return -1
+    }
+  }
+  return $polarity
+}
+
+# shift mode constants
+# scan_mode and scan_en at 1 and the tie cells are propagated through the
+# combinational cells, so that the scan multiplexers of the TAP segment and the
+# clock gates' test enables can be followed.
+set queue {}
+proc set_constant { net value } {
+  if { $net == "NULL" || [info exists ::constant($net)] } {
+    return
+  }
+  set ::constant($net) $value
+  lappend ::queue $net
+}
+
+foreach port {scan_mode scan_en} {
+  set bterm [$block findBTerm $port]
+  if { $bterm == "NULL" } {
+    fault "no port $port"
+    continue
+  }
+  set_constant [$bterm getNet] 1
+}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { [string match TIEHI* $master] } {
+    set_constant [pin_net $inst H] 1
+  } elseif { [string match TIELO* $master] } {
+    set_constant [pin_net $inst L] 0
+  }
+}
+
+while { [llength $queue] > 0 } {
+  set net [lindex $queue end]
+  set queue [lreplace $queue end end]
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    lassign [cell_info [[$inst getMaster] getName]] kind outputs
+    if { $kind != "comb" } {
+      continue
+    }
+    foreach output $outputs {
+      lassign $output pin expression inputs
+      set out_net [pin_net $inst $pin]
+      if { $out_net == "NULL" || [info exists ::constant($out_net)] } {
+        continue
+      }
+      set value [constant_output $inst $expression $inputs]
+      if { $value != "X" } {
+        set_constant $out_net $value
+      }
+    }
+  }
+}
+puts "scan: [array size constant] nets constant in shift"
+
+# clocks
+# A clock pin is traced back through buffers, inverters and clock gates to a
+# port. The nearest clock gate names the branch, and the inversions give the edge.
+proc clock_source { net } {
+  if { $net == "NULL" } {
+    return [list none "" 0]
+  }
+  if { [info exists ::clock_sources($net)] } {
+    return $::clock_sources($net)
+  }
+  set result [list none "" 0]
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getIoType] == "INPUT" } {
+      set result [list [$bterm getName] "" 0]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match ICG* $master] } {
+      lassign [clock_source [pin_net $inst CLK]] root branch inverted
+      set result [list $root [$inst getName] $inverted]
+      break
+    }
+    set result [list [$inst getName] "" 0]
+    lassign [cell_info $master] kind outputs
+    foreach output $outputs {
+      lassign $output pin expression inputs
+      if { $pin != [[$iterm getMTerm] getName] } {
+        continue
+      }
+      set traced {}
+      foreach input $inputs {
+        set polarity [sensitized $inst $input $expression $inputs]
+        if { $polarity >= 0 } {
+          lappend traced $input $polarity
+        }
+      }
+      if { [llength $traced] == 2 } {
+        lassign $traced input polarity
+        lassign [clock_source [pin_net $inst $input]] root branch inverted
+        set result [list $root $branch [expr {$inverted ^ $polarity}]]
+      }
+    }
+    break
+  }
+  set ::clock_sources($net) $result
+  return $result
+}
+
+proc domain_name { source } {
+  lassign $source root branch inverted
+  if { $branch == "" } {
+    return $root
+  }
+  return "$root/$branch"
+}
+
+# scan elements
+# The data pin that shift uses, the output and its inversion, and the phase in
+# which the element takes data: rising or falling edge, or transparent while the
+# clock is low (low) or high (high).
+proc element_kind { master } {
+  if { [regexp {^SDF([HL])} $master -> edge] } {
+    return [list flop SI QN 1 [expr {$edge == "H" ? "rise" : "fall"}]]
+  }
+  if { [regexp {^DFF([HL]|ASRH)Q(N?)} $master -> edge negative] } {
+    set output [expr {$negative == "N" ? "QN" : "Q"}]
+    return [list segment D $output [expr {$negative == "N"}] [expr {$edge == "L" ? "fall" : "rise"}]]
+  }
+  if { [regexp {^D([HL])L} $master -> level] } {
+    return [list latch D Q 0 [expr {$level == "H" ? "high" : "low"}]]
+  }
+  return ""
+}
+
+proc opposite { phase } {
+  return [dict get {rise fall fall rise low high high low} $phase]
+}
+
+# The scan-data pins and scan_out ports reached from a net through cells that
+# shift mode leaves sensitized, each with the inversions on the way.
+proc scan_successors { start_net } {
+  set found {}
+  set visited {}
+  set nets [list [list $start_net 0]]
+  while { [llength $nets] > 0 } {
+    lassign [lindex $nets 0] net parity
+    set nets [lrange $nets 1 end]
+    if { $net == "NULL" || [dict exists $visited $net] } {
+      continue
+    }
+    dict set visited $net 1
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] == "OUTPUT" && [string match scan_out* [$bterm getName]] } {
+        dict set found $bterm [list port $bterm $parity]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      set kind [element_kind $master]
+      if { $kind != "" } {
+        if { $pin == [lindex $kind 1] } {
+          dict set found $inst [list element $inst $parity]
+        }
+        continue
+      }
+      lassign [cell_info $master] kind outputs
+      if { $kind != "comb" } {
+        continue
+      }
+      foreach output $outputs {
+        lassign $output out_pin expression inputs
+        set polarity [sensitized $inst $pin $expression $inputs]
+        if { $polarity >= 0 } {
+          lappend nets [list [pin_net $inst $out_pin] [expr {$parity ^ $polarity}]]
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# the first stage of a two-flop synchronizer, or a flop whose data comes
+# straight from a register of another clock
+proc first_stage { inst } {
+  if { [regexp {sync[^.]*\.meta} [$inst getName]] } {
+    return 1
+  }
+  set own [lindex [clock_source [pin_net $inst CLK]] 0]
+  set net [pin_net $inst D]
+  for {set depth 0} {$depth < 8 && $net != "NULL"} {incr depth} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "NULL" } {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if { [regexp {^(SDF|DFF|DLL|DHL)} $master] } {
+      return [expr {[lindex [clock_source [pin_net $driver CLK]] 0] != $own}]
+    }
+    if { ![regexp {^(BUF|HB|INV)} $master] } {
+      return 0
+    }
+    set net [pin_net $driver A]
+  }
+  return 0
+}
+
+# chains
+set on_chain {}
+set chains {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set in_port [$block findBTerm "scan_in\[$chain\]"]
+  set out_name "scan_out\[$chain\]"
+  set elements {}
+  set parity 0
+  set end ""
+  set problem ""
+  if { $in_port == "NULL" } {
+    set problem "no port scan_in\[$chain\]"
+    set net "NULL"
+  } else {
+    set net [$in_port getNet]
+  }
+  while { $problem == "" } {
+    set successors [scan_successors $net]
+    if { [llength $successors] == 0 } {
+      set problem "broken after [llength $elements] elements: [expr {$net == "NULL" ? "no net" : "net [$net getName]"}] reaches no scan input"
+      break
+    }
+    if { [llength $successors] > 1 } {
+      set names {}
+      foreach successor $successors {
+        lappend names [[lindex $successor 1] getName]
+      }
+      set problem "net [$net getName] feeds [llength $successors] scan inputs ([join [lrange $names 0 3] {, }])"
+      break
+    }
+    lassign [lindex $successors 0] type object inversions
+    set parity [expr {$parity ^ $inversions}]
+    if { $type == "port" } {
+      set end [$object getName]
+      break
+    }
+    if { [dict exists $on_chain $object] } {
+      set problem "loops back to [$object getName]"
+      break
+    }
+    dict set on_chain $object $chain
+    set master [[$object getMaster] getName]
+    lassign [element_kind $master] type data_pin output_pin inverting phase
+    set source [clock_source [pin_net $object CLK]]
+    if { [lindex $source 2] } {
+      set phase [opposite $phase]
+    }
+    set se [$object findITerm SE]
+    if { $se != "NULL" && [lindex [array get constant [$se getNet]] 1] != 1 } {
+      fault "chain $chain: SE of [$object getName] is not held at 1 in shift"
+    }
+    lappend elements [list $object $master $type [domain_name $source] $phase]
+    set parity [expr {$parity ^ $inverting}]
+    set net [pin_net $object $output_pin]
+  }
+  if { $problem == "" && $end != $out_name } {
+    set problem "ends on $end, not on $out_name"
+  }
+  if { $problem != "" } {
+    fault "chain $chain: $problem"
+  }
+  lappend chains [list $chain $elements $parity $problem]
+}
+
+# every flop on a chain
+set off_chain {}
+foreach inst [$block getInsts] {
+  set kind [element_kind [[$inst getMaster] getName]]
+  if { [lindex $kind 0] in {flop segment} && ![dict exists $on_chain $inst] } {
+    lappend off_chain [$inst getName]
+  }
+}
+if { [llength $off_chain] > 0 } {
+  fault "[llength $off_chain] flip-flops on no chain, such as [join [lrange $off_chain 0 2] {, }]"
+}
+
+# clock gates pass the clock in shift
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    set net [pin_net $inst SE]
+    if { $net == "NULL" || ![info exists constant($net)] || $constant($net) != 1 } {
+      fault "clock gate [$inst getName] is not enabled in shift"
+    }
+  }
+}
+
+# domains, lockups, shift cycles
+# Time counts in half periods from scan_in, which changes just after a rising
+# edge. A shift cycle is one rising edge, and scan_out is strobed before the next.
+set lengths {}
+set summaries {}
+foreach record $chains {
+  lassign $record chain elements parity problem
+  set length 0
+  set time 0
+  set domains {}
+  set lockups {}
+  set previous ""
+  set pending ""
+  foreach element $elements {
+    lassign $element inst master type domain phase
+    switch $phase {
+      rise { set time [expr {$time + 2 - $time % 2}] }
+      fall { set time [expr {$time + 1 + $time % 2}] }
+      low { set time [expr {$time + 1 - $time % 2}] }
+      high { set time [expr {$time + $time % 2}] }
+    }
+    if { $type == "latch" } {
+      if { $previous != "" && $domain != [lindex $previous 3] } {
+        fault "chain $chain: lockup [$inst getName] runs on $domain, not on the launching clock [lindex $previous 3]"
+      }
+      set pending $element
+      continue
+    }
+    incr length
+    if { [lindex $domains end] != $domain } {
+      lappend domains $domain
+    }
+    if { $previous != "" && [lindex $previous 3] != $domain && $pending == "" } {
+      fault "chain $chain: [[lindex $previous 0] getName] ([lindex $previous 3]) to [$inst getName] ($domain) without a lockup latch"
+    }
+    if { $pending != "" } {
+      lappend lockups [list [[lindex $pending 0] getName] [lindex $pending 1] [lindex $previous 3] $domain]
+    }
+    set previous $element
+    set pending ""
+  }
+  if { $pending != "" } {
+    lappend lockups [list [[lindex $pending 0] getName] [lindex $pending 1] [lindex $previous 3] scan_out]
+  }
+  if { $previous != "" && [first_stage [lindex $previous 0]] } {
+    fault "chain $chain ends on the synchronizer first stage [[lindex $previous 0] getName]"
+  }
+  set cycles [expr {$time / 2}]
+  lappend lengths $length
+  lappend summaries [list $chain $length $cycles $parity $domains $lockups $elements]
+}
+
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+if { $longest == 0 || $longest - $shortest > 0.02 * $longest } {
+  fault "chain lengths $shortest to $longest differ by more than 2%"
+}
+
+# hand-off description
+set report [open $::env(SCAN_REPORT) w]
+puts $report "design lichen_dseq"
+puts $report "layout $::env(SCAN_DEF)"
+puts $report "chains $chain_count"
+puts $report "mode shift scan_mode 1 scan_en 1 clocks core_clk ring_clk tck period_ns 10 one_phase"
+puts $report "mode capture scan_mode 1 scan_en 0 clocks core_clk ring_clk tck period_ns 10 one_phase"
+puts $report "ports scan_in\[15:0\] scan_out\[15:0\] scan_mode scan_en"
+puts $report "timing scan_in changes after a rising edge, scan_out is strobed before the next rising edge"
+foreach summary $summaries {
+  lassign $summary chain length cycles parity domains lockups elements
+  puts $report ""
+  puts $report "chain $chain length $length shift $cycles parity [expr {$parity ? "inverted" : "true"}] lockups [llength $lockups] in scan_in\[$chain\] out scan_out\[$chain\]"
+  puts $report "  domains [string map {\\ ""} [join $domains { > }]]"
+  foreach lockup $lockups {
+    lassign $lockup name master from to
+    puts $report [string map {\\ ""} "  lockup $name $master from $from to $to"]
+  }
+  set position 0
+  foreach element $elements {
+    lassign $element inst master type domain phase
+    if { $type != "latch" } {
+      incr position
+    }
+    puts $report [format "  %4s %-8s %-24s %-5s %s %s" [expr {$type == "latch" ? "-" : $position}] $type $master $phase \
+      [string map {\\ ""} $domain] [string map {\\ ""} [$inst getName]]]
+  }
+}
+close $report
+
+foreach summary $summaries {
+  lassign $summary chain length cycles parity domains lockups
+  puts [format "scan: chain %2d length %4d shift %4d parity %-8s lockups %2d domains %d" \
+    $chain $length $cycles [expr {$parity ? "inverted" : "true"}] [llength $lockups] [llength $domains]]
+}
+puts "scan: lengths $shortest to $longest, [expr {[llength $off_chain] == 0 ? "every flip-flop on a chain" : "[llength $off_chain] flip-flops off the chains"}]"
+if { $faults > 0 } {
+  puts "scan: $faults faults"
+  exit 1
+}
+puts "scan: pass"
