@@ -197,3 +197,25 @@ layout_report:
 			grep '^report: \|^clock: ' $$log; \
 		done; \
 	done
+
+# ---- scan shift simulation ----
+
+# every chain of the final netlist in shift mode, against the chain description
+# The models made from Liberty leave out the clock gates and the fill, decap and
+# tap cells, so tests/scan/kit_models.tcl writes those.
+SCAN_NETLIST ?= $(LAYOUT_DIR)/final.v
+SCAN_SIM_DIR ?= build/scan
+SCAN_SIM_SEED ?= 1
+SCAN_MACRO_MODELS = tb/models/dseq_sram_fault_pkg.sv tb/models/fakeregfile_128x64.sv \
+	tb/models/fakeregfile_64x64.sv tb/models/fakeram_256x64.sv
+
+.PHONY: scan_sim
+
+scan_sim: scan_chains
+	mkdir -p $(SCAN_SIM_DIR)
+	$(GATESYN) models $(foreach lib,$(SLOW_CELL_LIBS),--lib $(lib)) -o $(SCAN_SIM_DIR)/cell_models.v > $(SCAN_SIM_DIR)/models.log 2>&1
+	tclsh tests/scan/kit_models.tcl $(SCAN_NETLIST) $(SCAN_SIM_DIR)/cell_models.v $(SCAN_SIM_DIR)/kit_models.v $(SLOW_CELL_LIBS)
+	$(POPPY) sim -nospecify --threads 4 --build-threads 4 $(SCAN_MACRO_MODELS) $(SCAN_SIM_DIR)/cell_models.v \
+		$(SCAN_SIM_DIR)/kit_models.v $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv \
+		--top scan_shift_tb --seed $(SCAN_SIM_SEED) +chains=$(abspath $(SCAN_CHAINS)) > $(SCAN_SIM_DIR)/scan_sim.log 2>&1; \
+	status=$$?; grep -E '^chain|scan shift|rror|atal' $(SCAN_SIM_DIR)/scan_sim.log | head -40; exit $$status
