@@ -143,8 +143,19 @@ module dseq_mbist (
   assign bist_re = (state == RUN) & (element != W0_UP) & ~second_op;
   assign bist_pattern = pattern;
 
+  // Done crosses to the TAP through a synchronizer, so it comes from one flop
+  // and not from a decode of the state, which could glitch.
+  reg done_flag;
+
+  always @(posedge clk) begin
+    if (rst)
+      done_flag <= 1'b0;
+    else if (state == SETTLE)
+      done_flag <= 1'b1;
+  end
+
   assign mbist_lock = lock;
-  assign done = (state == FINISHED);
+  assign done = done_flag;
   assign cycles = count;
 
 endmodule
