@@ -68,3 +68,45 @@ name = "*"
 modes = ["shift", "capture"]
 input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
+
+# lockup latches between clock domains and gate branches on the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the scan stitching places where a chain crosses a clock domain or a clock-gate branch"
+
+# resets: each pin through its own two-flop synchronizer in mission modes
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n", "trst_n"]
+modes = ["func", "mbist", "tap"]
+reason = "each reset pin is asynchronous and reaches its domain through its own two-flop reset synchronizer"
+
+# in scan mode the reset synchronizers pass the pins straight through
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n", "trst_n"]
+modes = ["capture"]
+reason = "in scan mode the tester drives the resets directly and holds them static around each capture pulse"
+
+# level and handshake bits through two-flop synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.req", "u_session_params.ack", "u_session_params.alive", "u_tap.start", "u_mbist.lock", "u_mbist.done_flag"]
+reason = "ring request and core acknowledge of the four-phase handshake, core out of reset, MBIST start, lock and done, each a single flop into a two-flop synchronizer"
+
+# words held stable across the handshake
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.access_addr", "u_ring_node.access_write", "u_ring_node.access_data"]
+reason = "the ring side holds address, write flag and data stable while its request is high, and the core samples them only after its request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_session_params.answer_data", "u_session_params.answer_error"]
+reason = "the core holds the answer stable while its acknowledge is high, and the ring side samples it only after its acknowledge synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_*.fail", "u_mbist.count"]
+reason = "fail bits and the cycle count are frozen before done rises, and the TAP samples them only after its done synchronizer"
