@@ -5,7 +5,7 @@ include tools/tools.mk
 
 SIGNOFF_CONFIG = signoff/lichen_dseq.toml
 
-.PHONY: all model signoff signoff_early signoff_function views scan_chains vt_share
+.PHONY: all model signoff signoff_early signoff_function views own_checks scan_chains vt_share
 
 all: place
 
@@ -48,3 +48,14 @@ vt_share:
 	mkdir -p $(HANDOFF_DIR)
 	LEF_FILES="$(LAYOUT_LEFS)" VT_DEF=$(VT_DEF) $(OPENROAD) -no_init -threads 4 -exit scripts/vt_share.tcl \
 		> $(HANDOFF_DIR)/vt_share.log 2>&1; status=$$?; grep '^vt\|^FIGURE' $(HANDOFF_DIR)/vt_share.log; exit $$status
+
+# the project's own checks on the final layout: clock insertion and skew at
+# both corners, scan chains and shift, Vt share and utilization
+own_checks: final
+	$(MAKE) layout_report REPORT_STAGE=final
+	$(MAKE) scan_sim
+	$(MAKE) vt_share
+
+# every level from a clean checkout to GDS, the sign-off run and the own checks
+signoff: synth final views own_checks
+	signoff run $(SIGNOFF_CONFIG)

@@ -8,3 +8,28 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Stitching moves scan_in[15] onto the TAP segment after the port buffers were
+# placed, so any input port that now meets logic directly gets its buffer here.
+foreach port [get_ports -filter "direction == input"] {
+  set name [get_full_name $port]
+  if { $name in {core_clk ring_clk tck} } {
+    continue
+  }
+  set net [get_nets -of_objects $port]
+  if { $net eq "" } {
+    continue
+  }
+  set direct 0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if { ![string match BUF* $master] } {
+      set direct 1
+    }
+  }
+  if { $direct } {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_full_name $net] \
+      -buffer_name port_buffer -net_name port_buffer_net
+    utl::info FLW 930 "input port $name buffered"
+  }
+}

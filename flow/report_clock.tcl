@@ -11,6 +11,7 @@ unset_timing_derate
 
 # every edge-triggered sink of each clock: flops, SRAMs and lockup latches
 set corner $::env(REPORT_CORNER)
+set misses 0
 foreach clock {core_clk ring_clk tck} {
   set groups {}
   foreach pin [all_registers -clock $clock -clock_pins] {
@@ -50,4 +51,13 @@ foreach clock {core_clk ring_clk tck} {
   set low [lindex $sorted 0 0]
   set high [lindex $sorted end 0]
   puts [format "clock: %s %-8s insertion %.1f ps, skew %.1f ps over flops and SRAMs" $corner $clock $high [expr {$high - $low}]]
+
+  # the specification's limits, to match the neighbouring blocks
+  if { $high > 350.0 || $high - $low > 80.0 } {
+    puts [format "clock: FAIL %s %s over the limits of 350 ps insertion and 80 ps skew" $corner $clock]
+    incr misses
+  }
+}
+if { $misses > 0 } {
+  exit 1
 }
