@@ -1,0 +1,74 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off that decided something. Slack
+and hold are at the slow and fast corners with the flow constraints, after
+the stage named, except where the stage is sign-off. The records beside this
+table give the paths, the diagnosis and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area
+   * - R01
+     - c481c1d
+     - synthesis (layout estimate)
+     - -35 ps
+     - -3,711 ps (before repair)
+     - not timed
+     - 
+     - 
+     - 7,081 um2 and 3,230 um2 of macros
+   * - R02, first floorplan
+     - c481c1d
+     - placement
+     - -25.9 ps
+     - -25.9 ps
+     - not repaired
+     - 0.099 (placement), 204 edges (global route)
+     - 
+     - 
+   * - R02, final floorplan
+     - c481c1d
+     - placement
+     - +52.3 ps
+     - 0
+     - not repaired
+     - 0.0998 (placement)
+     - 
+     - 8,523 um2
+   * - R03
+     - c481c1d
+     - GDS
+     - +18.4 ps
+     - 0
+     - +13.0 ps
+     - 0
+     - 0 (router)
+     - 9,108 um2
+   * - R04
+     - 0501842
+     - full sign-off
+     - +31.3 ps
+     - 0
+     - +13.4 ps
+     - 0
+     - 0 (deck, 50 windows)
+     - 8,884 um2
+   * - R05
+     - not adopted
+     - synthesis (layout estimate)
+     - -31 ps
+     - 
+     - 
+     - 
+     - 
+     - 7,677 um2 and 3,230 um2 of macros
