@@ -192,8 +192,8 @@ the ring, reads go first and new far completions wait in their queues, so that
 the backlog after a slow head drains and the rate returns to one a cycle.
 
 ``BITMAP_W`` is 128, the planned width. The first synthesis of the full design
-gave the cell count recorded in the runs, below the 50,000 estimate, so the
-width stays at the top of the accepted range of 64 to 128.
+gave 47,102 cells, 6% below the 50,000 estimate, so the width stays at the top
+of the accepted range of 64 to 128.
 
 Clocks, resets and modes
 ------------------------
@@ -260,7 +260,11 @@ Floorplan
 ---------
 
 The outline is a landscape 3:2 rectangle at 54% utilization after synthesis
-with scan flip-flops. It is fixed at RTL freeze from the measured cell area.
+with scan flip-flops. It is computed from the synthesized netlist, with every
+flip-flop counted at its scan twin's area, and was fixed at RTL freeze
+(commit e999c34): the core is 177.39 by 118.26 um and the die 183.87 by
+122.58 um, with 3.24 um margins left and right and 2.16 um top and bottom.
+Taps, the clock tree and repair bring the routed utilization to about 58%.
 
 ::
 

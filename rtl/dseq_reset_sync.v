@@ -1,7 +1,6 @@
 module dseq_reset_sync (
   input  wire clk,
   input  wire rst_n,
-  input  wire scan_mode,
   output wire rst
 );
 
@@ -13,7 +12,6 @@ module dseq_reset_sync (
     .q   (rst_n_sync)
   );
 
-  // test controls reset from the pin in scan mode
-  assign rst = scan_mode ? ~rst_n : ~rst_n_sync;
+  assign rst = ~rst_n_sync;
 
 endmodule

@@ -470,14 +470,12 @@ module lichen_dseq (
     dseq_reset_sync u_core_rst_sync (
         .clk(core_clk),
         .rst_n(core_rst_n),
-        .scan_mode(scan_mode),
         .rst(core_rst)
     );
 
     dseq_reset_sync u_ring_rst_sync (
         .clk(ring_clk),
         .rst_n(ring_rst_n),
-        .scan_mode(scan_mode),
         .rst(ring_rst)
     );
 

@@ -82,18 +82,26 @@ from = ["core_rst_n", "ring_rst_n", "trst_n"]
 modes = ["func", "mbist", "tap"]
 reason = "each reset pin is asynchronous and reaches its domain through its own two-flop reset synchronizer"
 
-# in scan mode the reset synchronizers pass the pins straight through
+# in scan mode the reset synchronizers are scan flip-flops on the chains
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "ring_rst_n", "trst_n"]
+from = ["core_rst_n", "ring_rst_n"]
 modes = ["capture"]
-reason = "in scan mode the tester drives the resets directly and holds them static around each capture pulse"
+reason = "in capture the tester holds the reset pins static, and the synchronizers and the reset tree take their values from the chains"
 
 # level and handshake bits through two-flop synchronizers
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.req", "u_session_params.ack", "u_session_params.alive", "u_tap.start", "u_mbist.lock", "u_mbist.done_flag"]
 reason = "ring request and core acknowledge of the four-phase handshake, core out of reset, MBIST start, lock and done, each a single flop into a two-flop synchronizer"
+
+# In MBIST the core refuses every ring access, so the session registers
+# never take the ring's words there.
+[[crossing]]
+scheme = "static"
+from = ["u_ring_node.access_addr", "u_ring_node.access_write", "u_ring_node.access_data"]
+modes = ["mbist"]
+reason = "with MBIST locked the core answers every ring access with an error and writes no register"
 
 # words held stable across the handshake
 [[crossing]]
@@ -110,3 +118,10 @@ reason = "the core holds the answer stable while its acknowledge is high, and th
 scheme = "qualified"
 from = ["u_*.fail", "u_mbist.count"]
 reason = "fail bits and the cycle count are frozen before done rises, and the TAP samples them only after its done synchronizer"
+
+# the last flop of scan chain 0 is a ring flop, and scan_out only carries chain data in shift
+[[crossing]]
+scheme = "other"
+from = ["u_ring_node.*"]
+to = ["scan_out*"]
+reason = "scan_out is read by the tester in shift mode only; in other modes it carries no data"
