@@ -266,6 +266,10 @@ package dseq_ref_model;
     longint last_hdr_cycle[256];
     longint session_write_end[8];
 
+    // set by directed cases that send a header in the cycle after its command,
+    // with both streams otherwise idle, so that the command reaches its pipeline first
+    bit header_follows_command;
+
     int errors;
     bit silent;
     int max_latency;
@@ -301,6 +305,7 @@ package dseq_ref_model;
       next_seq = 0;
       posted_seq = 0;
       mbist_locked = 0;
+      header_follows_command = 0;
       ranges.delete();
       snacks.delete();
       completions.delete();
@@ -398,7 +403,7 @@ package dseq_ref_model;
     endfunction
 
     function void hazard_header(bit [7:0] tag, longint cycle);
-      if (cycle - last_cmd_cycle[tag] < HAZARD_GAP)
+      if (cycle - last_cmd_cycle[tag] < HAZARD_GAP && !(header_follows_command && cycle > last_cmd_cycle[tag]))
         fail($sformatf("stimulus hazard at cycle %0d: header for tag %0d %0d cycles after a command", cycle,
                        tag, cycle - last_cmd_cycle[tag]));
       if (tasks[tag].active && cycle - session_write_end[tasks[tag].session] < HAZARD_GAP)

@@ -807,6 +807,32 @@ module lichen_dseq_tb;
     send_cmd(make_command(tag, t.itt_high, op, 3'(session), 24'(edtl)));
   endtask
 
+  // A header that moves in the cycle after its command, on otherwise idle
+  // streams, meets the task that the command opens.
+  task automatic command_then_header(input bit [127:0] command, input bit [127:0] header);
+    wait_sent();
+    log_headers = 1'b1;
+    hdr_log.delete();
+    hdr_log_cycle.delete();
+    model.header_follows_command = 1'b1;
+    send_cmd(command);
+    @(posedge core_clk);
+    send_hdr(header);
+    wait_sent();
+    model.header_follows_command = 1'b0;
+    log_headers = 1'b0;
+    if (hdr_log.size() != 1 || hdr_log_cycle[0] != last_cmd_fire + 1)
+      fail($sformatf("cycle %0d: header not taken in the cycle after its command, so the case was not run", cycle));
+  endtask
+
+  // headers 2k and 2k + 1 of the log moved in consecutive cycles
+  task automatic expect_pairs(input string what);
+    for (int i = 0; i + 1 < hdr_log_cycle.size(); i += 2)
+      if (hdr_log_cycle[i + 1] != hdr_log_cycle[i] + 1)
+        fail($sformatf("%s: headers %0d and %0d were not taken in consecutive cycles, so the case was not run", what,
+                       i, i + 1));
+  endtask
+
   function automatic bit [127:0] data_in(task_id_t t, int datasn, int isize, int length = -1);
     return make_data_in(itt_of(t), 16'(datasn), 24'(datasn * isize), 24'(length < 0 ? isize : length));
   endfunction
@@ -1040,6 +1066,9 @@ module lichen_dseq_tb;
     task_id_t seq_tasks[4];
     task_id_t a;
     task_id_t b;
+    task_id_t held[16];
+    int held_base[$];
+    int held_gap[$];
     int pdus;
     int lost[4];
 
@@ -1196,6 +1225,77 @@ module lichen_dseq_tb;
     send_hdr(data_in(t, 0, 8192));
     wait_quiet();
 
+    // Before base moves from each position, the PDU 127 above base is held in the bit below the
+    // position. The last move runs through every held bit and wraps the window.
+    for (int p = 0; p < 2; p++) begin
+      snack_log.delete();
+      start_task(t, 8'(80 + p), OP_READ, 300 * 512);
+      wait_sent();
+      wait_gap();
+      send_hdr(data_in(t, 0, 512));
+      for (int sn = 1; sn < 128; sn++) begin
+        send_hdr(data_in(t, sn + 127, 512));
+        send_hdr(data_in(t, sn, 512));
+      end
+      send_hdr(resp(t, 255));
+      wait_quiet();
+      expect_snacks(1);
+      snack_log.delete();
+    end
+
+    // A Response held with one gap left below exp_datasn, at every window position and across
+    // the wrap: the Data-In at base stops at the gap, and the Data-In that fills it ends the task.
+    for (int g = 1; g < 127; g++) begin
+      held_base.push_back(0);
+      held_gap.push_back(g);
+    end
+    for (int g = 20; g < 126; g += 15) begin
+      held_base.push_back(96);
+      held_gap.push_back(g);
+    end
+    for (int first = 0; first < held_gap.size(); first += 16) begin
+      int count = held_gap.size() - first < 16 ? held_gap.size() - first : 16;
+      for (int i = 0; i < count; i++)
+        start_task(held[i], 8'(160 + i), OP_READ, 300 * 512);
+      wait_sent();
+      wait_gap();
+      for (int i = 0; i < count; i++) begin
+        int base = held_base[first + i];
+        int gap = base + held_gap[first + i];
+        for (int sn = 0; sn <= gap + 1; sn++)
+          if (sn != base && sn != gap)
+            send_hdr(data_in(held[i], sn, 512));
+        send_hdr(resp(held[i], gap + 2));
+        send_hdr(data_in(held[i], base, 512));
+        send_hdr(data_in(held[i], gap, 512));
+      end
+      wait_quiet();
+    end
+    snack_log.delete();
+
+    // a Data-In in the cycle after its command, in range and out of range
+    for (int p = 0; p < 2; p++) begin
+      int isize = p == 0 ? 512 : 8192;
+      for (int c = 0; c < 6; c++) begin
+        bit [127:0] h;
+        t.tag = 8'(90 + 2 * c + p);
+        t.itt_high = fresh_itt_high();
+        case (c)
+          0: h = data_in(t, 0, isize);
+          1: h = data_in(t, 1, isize, isize - 7);
+          2: h = data_in(t, 0, isize, isize + 1);
+          3: h = data_in(t, 0, isize, 0);
+          4: h = make_data_in(itt_of(t), 16'd1, 24'(isize + 4), 24'(isize));
+          default: h = data_in(t, 3, isize);
+        endcase
+        command_then_header(make_command(t.tag, t.itt_high, OP_READ, 3'(p), 24'(3 * isize)), h);
+        wait_quiet();
+        send_hdr(resp(t, 0));
+        wait_quiet();
+      end
+    end
+    snack_log.delete();
+
     check_registers();
   endtask
 
@@ -1293,6 +1393,63 @@ module lichen_dseq_tb;
     wait_quiet();
     send_hdr(data_in(w, 0, 512));
     wait_quiet();
+
+    // R2Ts in the cycle after their command. Session 4 has T of 128 KB, so that a length of 0,
+    // taken as 2^24 - 1 bytes, would still fit in 128 PDUs and only the length rule refuses it.
+    session_setup(4, 17, 9, 6 << 17);
+    wait_gap();
+    for (int p = 0; p < 2; p++) begin
+      for (int c = 0; c < 6; c++) begin
+        int tsize = c < 4 ? 1 << 17 : 512;
+        int session = c < 4 ? 4 : 0;
+        int edtl = c < 4 ? 8 * tsize : 200 * 512;
+        bit [127:0] h;
+        w.tag = 8'(70 + 2 * c + p);
+        w.itt_high = fresh_itt_high();
+        case (c)
+          0: h = make_r2t(itt_of(w), 32'h7100 + c, 0, 0, 1'b0);
+          1: h = make_r2t(itt_of(w), 32'h7100 + c, 0, 3 * tsize + 5, 1'b0);
+          2: h = make_r2t(itt_of(w), 32'h7100 + c, 24'(tsize), 6 * tsize + 1, 1'b0);
+          3: h = make_r2t(itt_of(w), 32'h7100 + c, 24'(5 * tsize), 3 * tsize + 1, 1'b0);
+          4: h = make_r2t(itt_of(w), 32'h7100 + c, 0, 128 * 512 + 1, 1'b0);
+          default: h = make_r2t(itt_of(w), 32'h7100 + c, 512, 128 * 512, 1'b0);
+        endcase
+        command_then_header(make_command(w.tag, w.itt_high, OP_WRITE, 3'(session), 24'(edtl)), h);
+        wait_quiet();
+        send_hdr(resp(w));
+        wait_quiet();
+      end
+    end
+
+    // recovery R2Ts in the cycle after the R2T that opens their burst, and against a stored burst
+    for (int p = 0; p < 2; p++) begin
+      start_task(w, 8'(94 + p), OP_WRITE, 64 * 512);
+      wait_sent();
+      wait_gap();
+      log_headers = 1'b1;
+      hdr_log.delete();
+      hdr_log_cycle.delete();
+      send_hdr(make_r2t(itt_of(w), 32'h9100, 1000, 10 * 512, 1'b0));
+      send_hdr(make_r2t(itt_of(w), 32'h9101, 1000 + 2 * 512, 512, 1'b1));
+      send_hdr(make_r2t(itt_of(w), 32'h9102, 1000, 10 * 512, 1'b0));
+      send_hdr(make_r2t(itt_of(w), 32'h9103, 1000 + 9 * 512, 513, 1'b1));
+      send_hdr(make_r2t(itt_of(w), 32'h9104, 1000, 10 * 512, 1'b0));
+      send_hdr(make_r2t(itt_of(w), 32'h9105, 1000 + 7 * 512, 3 * 512, 1'b1));
+      send_hdr(make_r2t(itt_of(w), 32'h9106, 1000, 10 * 512, 1'b0));
+      send_hdr(make_r2t(itt_of(w), 32'h9107, 1000 + 100, 512, 1'b1));
+      send_hdr(make_r2t(itt_of(w), 32'h9108, 3000, 6 * 512, 1'b0));
+      send_hdr(make_r2t(itt_of(w), 32'h9109, 1000, 512, 1'b1));
+      wait_sent();
+      log_headers = 1'b0;
+      expect_pairs("recovery R2T behind its burst's R2T");
+      wait_quiet();
+      send_hdr(make_r2t(itt_of(w), 32'h910A, 3000 + 5 * 512, 513, 1'b1));
+      send_hdr(make_r2t(itt_of(w), 32'h910B, 3000 + 5 * 512, 512, 1'b1));
+      send_hdr(make_r2t(itt_of(w), 32'h910C, 3000 + 6 * 512, 1, 1'b1));
+      wait_quiet();
+      send_hdr(resp(w));
+      wait_quiet();
+    end
 
     // a full R2T table: 110 ranges wait behind a stalled transmit stream
     desc_hold_low = 1'b1;
@@ -1414,6 +1571,36 @@ module lichen_dseq_tb;
     wait_gap();
     send_hdr(data_in(r, 1, 512));
     wait_quiet();
+
+    // A SNACK is due to leave in the cycle that its task ends, eight times in a row so that it
+    // meets every entry of an eight-deep queue. Another task's SNACK waits on desc_data, so a
+    // SNACK that got past the end would wait behind it and leave after its task's completion.
+    for (int i = 0; i < 8; i++) begin
+      start_task(n, 8'(160 + 2 * i), OP_READ, 4 * 512);
+      start_task(r, 8'(161 + 2 * i), OP_READ, 4 * 512);
+      wait_sent();
+      wait_gap();
+      desc_hold_low = 1'b1;
+      send_hdr(data_in(r, 1, 512));
+      wait_sent();
+      cycles(12);
+      log_headers = 1'b1;
+      hdr_log.delete();
+      hdr_log_cycle.delete();
+      send_hdr(data_in(n, 1, 512));
+      send_hdr(make_r2t(itt_of(n), 32'h300 + i, 0, 512, 1'b0));
+      wait_sent();
+      log_headers = 1'b0;
+      expect_pairs("SNACK and the end of its task");
+      cycles(30);
+      if (!model.closed_allow.exists(itt_of(n)))
+        fail($sformatf("cycle %0d: the completion of tag %0d was not posted while desc_ready was low", cycle, n.tag));
+      desc_hold_low = 1'b0;
+      wait_quiet();
+      send_hdr(data_in(r, 0, 512));
+      send_hdr(resp(r, 2));
+      wait_quiet();
+    end
 
     check_registers();
   endtask
