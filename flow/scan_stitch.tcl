@@ -116,6 +116,24 @@ proc first_stage { element } {
   return 0
 }
 
+# A lockup latch takes the last flop of a group on its data pin, with no scan
+# multiplexer between, so a synchronizer's first stage must not end a group:
+# it would then feed a second cell beside its second stage.
+set count [llength $elements]
+for {set i 0} {$i < $count - 1} {incr i} {
+  set here [lindex $elements $i]
+  set group [lindex $here 0]
+  if { $group eq [lindex $elements [expr {$i + 1}] 0] || ![first_stage $here] } {
+    continue
+  }
+  for {set j [expr {$i - 1}]} {$j >= 0 && [lindex $elements $j 0] eq $group \
+    && [first_stage [lindex $elements $j]]} {incr j -1} {}
+  if { $j >= 0 && [lindex $elements $j 0] eq $group } {
+    lset elements $i [lindex $elements $j]
+    lset elements $j $here
+  }
+}
+
 proc connect_pin { iterm net } {
   if { [$iterm getNet] != "NULL" } {
     $iterm disconnect

@@ -99,7 +99,7 @@ reason = "ring request and core acknowledge of the four-phase handshake, core ou
 # never take the ring's words there.
 [[crossing]]
 scheme = "static"
-from = ["u_ring_node.access_addr", "u_ring_node.access_write", "u_ring_node.access_data"]
+from = ["u_ring_node.access_addr", "u_ring_node.access_data"]
 modes = ["mbist"]
 reason = "with MBIST locked the core answers every ring access with an error and writes no register"
 
