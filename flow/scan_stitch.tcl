@@ -58,8 +58,9 @@ proc data_source { flop } {
     && [string match *_scan_mux [[$driver getInst] getName]] } {
     set driver [driver_of [[[$driver getInst] findITerm B1] getNet]]
   }
+  # flops here have only QN, so a crossing often passes an inverter as well as buffers
   while { $driver != "NULL" && [$driver getTypeName] == "dbITerm"
-    && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]] } {
+    && [regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName]] } {
     set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
   }
   return $driver
