@@ -16,9 +16,11 @@ proc fault { message } {
 }
 
 # cell functions
-# Each cell's outputs are kept as Tcl expressions over its input pins. A cell
-# whose outputs read an internal state (flops, latches, clock gates) or that
-# has no Liberty view counts as sequential or physical and is never traced through.
+# Each cell's outputs are kept as Tcl expressions over their input pins, with
+# the sense of every input (pos, neg, both, none) taken from the truth table. A
+# cell whose outputs read an internal state (flops, latches, clock gates) or
+# that has no Liberty view counts as sequential or physical and is never traced
+# through.
 proc cell_info { master } {
   if { [info exists ::cell_infos($master)] } {
     return $::cell_infos($master)
@@ -42,7 +44,7 @@ proc cell_info { master } {
       regsub -all {[A-Za-z_][A-Za-z0-9_]*} $function {$v(&)} expression
       set expression [string map {* && + ||} $expression]
       set inputs [lsort -unique [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*} $function]]
-      lappend outputs [list [$port bus_name] $expression $inputs]
+      lappend outputs [list [$port bus_name] $expression $inputs [input_senses $expression $inputs]]
     }
     $iterator finish
   }
@@ -58,6 +60,46 @@ proc evaluate { expression values } {
   return [expr $expression]
 }
 
+proc assignment { inputs code } {
+  set values {}
+  set bit 0
+  foreach pin $inputs {
+    lappend values $pin [expr {($code >> $bit) & 1}]
+    incr bit
+  }
+  return $values
+}
+
+proc input_senses { expression inputs } {
+  set count [llength $inputs]
+  if { $count > 12 } {
+    return [lrepeat $count both]
+  }
+  set table {}
+  for {set code 0} {$code < (1 << $count)} {incr code} {
+    lappend table [evaluate $expression [assignment $inputs $code]]
+  }
+  set senses {}
+  for {set bit 0} {$bit < $count} {incr bit} {
+    set rises 0
+    set falls 0
+    for {set code 0} {$code < (1 << $count)} {incr code} {
+      if { ($code >> $bit) & 1 } {
+        continue
+      }
+      set low [lindex $table $code]
+      set high [lindex $table [expr {$code | (1 << $bit)}]]
+      if { $high > $low } {
+        set rises 1
+      } elseif { $high < $low } {
+        set falls 1
+      }
+    }
+    lappend senses [lindex {none neg pos both} [expr {$rises * 2 + $falls}]]
+  }
+  return $senses
+}
+
 proc pin_net { inst pin } {
   set iterm [$inst findITerm $pin]
   if { $iterm == "NULL" } {
@@ -66,121 +108,75 @@ proc pin_net { inst pin } {
   return [$iterm getNet]
 }
 
-# known values of the inputs, and the inputs left unknown
-proc input_values { inst inputs } {
-  set known {}
-  set unknown {}
-  foreach pin $inputs {
-    set net [pin_net $inst $pin]
-    if { $net != "NULL" && [info exists ::constant($net)] } {
-      lappend known $pin $::constant($net)
-    } else {
-      lappend unknown $pin
-    }
+# the value of a net in shift mode: 0, 1 or X
+proc shift_value { net } {
+  if { [info exists ::constant($net)] } {
+    return $::constant($net)
   }
-  return [list $known $unknown]
+  return X
 }
 
-# the one value of an output over every value of its unknown inputs, or X
-proc constant_output { inst expression inputs } {
-  lassign [input_values $inst $inputs] known unknown
-  if { [llength $unknown] > 10 } {
+# three-valued output of a cell
+# The result is 0 or 1 only if every value of the unknown inputs gives it.
+# Unknown unate inputs are set to the two extremes, and only the binate ones
+# (an XOR, or a multiplexer select) are enumerated.
+proc output_value { inst output lookup } {
+  lassign $output pin expression inputs senses
+  set fixed {}
+  set low {}
+  set high {}
+  set binate {}
+  foreach input $inputs sense $senses {
+    set net [pin_net $inst $input]
+    set value [expr {$net == "NULL" ? "X" : [{*}$lookup $net]}]
+    if { $value != "X" || $sense == "none" } {
+      lappend fixed $input [expr {$value == "X" ? 0 : $value}]
+    } elseif { $sense == "both" } {
+      lappend binate $input
+    } else {
+      lappend low $input [expr {$sense == "pos" ? 0 : 1}]
+      lappend high $input [expr {$sense == "pos" ? 1 : 0}]
+    }
+  }
+  if { [llength $binate] > 10 } {
     return X
   }
   set result ""
-  for {set code 0} {$code < (1 << [llength $unknown])} {incr code} {
-    set values $known
-    set bit 0
-    foreach pin $unknown {
-      lappend values $pin [expr {($code >> $bit) & 1}]
-      incr bit
+  for {set code 0} {$code < (1 << [llength $binate])} {incr code} {
+    set values [concat $fixed [assignment $binate $code]]
+    set minimum [evaluate $expression [concat $values $low]]
+    if { $minimum != [evaluate $expression [concat $values $high]] } {
+      return X
     }
-    set value [evaluate $expression $values]
     if { $result == "" } {
-      set result $value
-    } elseif { $result != $value } {
+      set result $minimum
+    } elseif { $result != $minimum } {
       return X
     }
   }
   return $result
 }
 
-# the net that a net copies through buffers and inverters, and the inversion
-proc signal_of { net } {
-  set polarity 0
-  for {set depth 0} {$depth < 16 && $net != "NULL"} {incr depth} {
-    set driver "NULL"
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set driver [$iterm getInst]
-      }
-    }
-    if { $driver == "NULL" } {
-      break
-    }
-    lassign [cell_info [[$driver getMaster] getName]] kind outputs
-    if { $kind != "comb" || [llength $outputs] != 1 || [llength [lindex $outputs 0 2]] != 1 } {
-      break
-    }
-    lassign [lindex $outputs 0] pin expression inputs
-    set polarity [expr {$polarity ^ [regexp {!} $expression]}]
-    set net [pin_net $driver [lindex $inputs 0]]
+# 0 or 1 for an output that follows one input, or its inverse, in shift mode
+# with every other input at its shift value; -1 otherwise
+proc follows { inst output input } {
+  set ::forced_net [pin_net $inst $input]
+  set results {}
+  foreach ::forced_bit {0 1} {
+    lappend results [output_value $inst $output forced_value]
   }
-  return [list $net $polarity]
+  lassign $results low high
+  if { $low == "X" || $high == "X" || $low == $high } {
+    return -1
+  }
+  return $low
 }
 
-# 0 or 1 for an output that follows the input, or its inverse, whatever the
-# unknown inputs are; -1 otherwise. Inputs that copy the same signal as the
-# input take its value, because repair often splits a net into buffered copies
-# that meet again on one gate.
-proc sensitized { inst pin expression inputs } {
-  if { $pin ni $inputs } {
-    return -1
+proc forced_value { net } {
+  if { $net == $::forced_net } {
+    return $::forced_bit
   }
-  set others [lsearch -all -inline -not -exact $inputs $pin]
-  lassign [input_values $inst $others] known unknown
-  lassign [signal_of [pin_net $inst $pin]] source own_polarity
-  set linked {}
-  set free {}
-  foreach other $unknown {
-    lassign [signal_of [pin_net $inst $other]] other_source other_polarity
-    if { $other_source != "NULL" && $other_source == $source } {
-      lappend linked $other [expr {$own_polarity ^ $other_polarity}]
-    } else {
-      lappend free $other
-    }
-  }
-  if { [llength $free] > 10 } {
-    return -1
-  }
-  set polarity -1
-  for {set code 0} {$code < (1 << [llength $free])} {incr code} {
-    set values $known
-    set bit 0
-    foreach other $free {
-      lappend values $other [expr {($code >> $bit) & 1}]
-      incr bit
-    }
-    set results {}
-    foreach value {1 0} {
-      set all [concat $values [list $pin $value]]
-      foreach {other relative} $linked {
-        lappend all $other [expr {$value ^ $relative}]
-      }
-      lappend results [evaluate $expression $all]
-    }
-    lassign $results high low
-    if { $high == $low } {
-      return -1
-    }
-    set inverted [expr {$high ? 0 : 1}]
-    if { $polarity == -1 } {
-      set polarity $inverted
-    } elseif { $polarity != $inverted } {
-      return -1
-    }
-  }
-  return $polarity
+  return [shift_value $net]
 }
 
 # shift mode constants
@@ -226,12 +222,11 @@ while { [llength $queue] > 0 } {
       continue
     }
     foreach output $outputs {
-      lassign $output pin expression inputs
-      set out_net [pin_net $inst $pin]
+      set out_net [pin_net $inst [lindex $output 0]]
       if { $out_net == "NULL" || [info exists ::constant($out_net)] } {
         continue
       }
-      set value [constant_output $inst $expression $inputs]
+      set value [output_value $inst $output shift_value]
       if { $value != "X" } {
         set_constant $out_net $value
       }
@@ -276,7 +271,7 @@ proc clock_source { net } {
       }
       set traced {}
       foreach input $inputs {
-        set polarity [sensitized $inst $input $expression $inputs]
+        set polarity [follows $inst $output $input]
         if { $polarity >= 0 } {
           lappend traced $input $polarity
         }
@@ -323,19 +318,77 @@ proc opposite { phase } {
   return [dict get {rise fall fall rise low high high low} $phase]
 }
 
-# The scan-data pins and scan_out ports reached from a net through cells that
-# shift mode leaves sensitized, each with the inversions on the way.
+# The scan-data pins and scan_out ports that a net sets in shift mode, each
+# with its inversion. The fan-out cone is simulated in three values twice,
+# with the net at 0 and at 1 and every net off the cone at its shift value, so
+# that paths through merged multiplexers and reconvergent gates are followed. A
+# successor must be known in both runs and differ between them. The depth
+# limit counts every cell, repair buffers included, and is kept well above the
+# 20 levels within which the deepest cone of the final layout settles.
+set trace_depth 64
+
+proc trial_value { net } {
+  if { [info exists ::trial($::trial_case,$net)] } {
+    return $::trial($::trial_case,$net)
+  }
+  return [shift_value $net]
+}
+
 proc scan_successors { start_net } {
+  if { $start_net == "NULL" } {
+    return {}
+  }
+  array unset ::trial
+  set ::trial(0,$start_net) 0
+  set ::trial(1,$start_net) 1
+  set cone [list $start_net]
+  set frontier [list $start_net]
+  for {set depth 0} {$depth < $::trace_depth && [llength $frontier] > 0} {incr depth} {
+    set cells {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] } {
+          dict set cells [$iterm getInst] 1
+        }
+      }
+    }
+    set frontier {}
+    foreach inst [dict keys $cells] {
+      lassign [cell_info [[$inst getMaster] getName]] kind outputs
+      if { $kind != "comb" } {
+        continue
+      }
+      foreach output $outputs {
+        set out_net [pin_net $inst [lindex $output 0]]
+        if { $out_net == "NULL" } {
+          continue
+        }
+        foreach ::trial_case {0 1} {
+          if { [info exists ::trial($::trial_case,$out_net)] || [info exists ::constant($out_net)] } {
+            continue
+          }
+          set value [output_value $inst $output trial_value]
+          if { $value != "X" } {
+            set ::trial($::trial_case,$out_net) $value
+            if { $out_net ni $frontier } {
+              lappend frontier $out_net
+            }
+          }
+        }
+      }
+    }
+    lappend cone {*}$frontier
+  }
+
   set found {}
-  set visited {}
-  set nets [list [list $start_net 0]]
-  while { [llength $nets] > 0 } {
-    lassign [lindex $nets 0] net parity
-    set nets [lrange $nets 1 end]
-    if { $net == "NULL" || [dict exists $visited $net] } {
+  foreach net [lsort -unique $cone] {
+    if { ![info exists ::trial(0,$net)] || ![info exists ::trial(1,$net)] } {
       continue
     }
-    dict set visited $net 1
+    set parity $::trial(0,$net)
+    if { $parity == $::trial(1,$net) } {
+      continue
+    }
     foreach bterm [$net getBTerms] {
       if { [$bterm getIoType] == "OUTPUT" && [string match scan_out* [$bterm getName]] } {
         dict set found $bterm [list port $bterm $parity]
@@ -346,25 +399,9 @@ proc scan_successors { start_net } {
         continue
       }
       set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
-      set kind [element_kind $master]
-      if { $kind != "" } {
-        if { $pin == [lindex $kind 1] } {
-          dict set found $inst [list element $inst $parity]
-        }
-        continue
-      }
-      lassign [cell_info $master] kind outputs
-      if { $kind != "comb" } {
-        continue
-      }
-      foreach output $outputs {
-        lassign $output out_pin expression inputs
-        set polarity [sensitized $inst $pin $expression $inputs]
-        if { $polarity >= 0 } {
-          lappend nets [list [pin_net $inst $out_pin] [expr {$parity ^ $polarity}]]
-        }
+      set kind [element_kind [[$inst getMaster] getName]]
+      if { $kind != "" && [[$iterm getMTerm] getName] == [lindex $kind 1] } {
+        dict set found $inst [list element $inst $parity]
       }
     }
   }
