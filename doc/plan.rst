@@ -262,8 +262,8 @@ Floorplan
 The outline is a landscape 3:2 rectangle at 54% utilization after synthesis
 with scan flip-flops. It is computed from the synthesized netlist, with every
 flip-flop counted at its scan twin's area, and was fixed at RTL freeze
-(commit 5bbcb52): the core is 177.39 by 118.26 um and the die 183.87 by
-122.58 um, with 3.24 um margins left and right and 2.16 um top and bottom.
+(commit 5bbcb52): the core is 177.82 by 118.53 um and the die 184.30 by
+122.85 um, with 3.24 um margins left and right and 2.16 um top and bottom.
 Taps, the clock tree and repair bring the routed utilization to about 58%.
 
 ::

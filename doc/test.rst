@@ -133,9 +133,9 @@ Chains
      - Lockup latches
      - Clocks, in shift order
    * - 0
-     - 797
-     - 797
-     - inverted
+     - 798
+     - 798
+     - true
      - 13
      - ``core_clk`` (689 flip-flops), ``ring_clk`` (108)
    * - 1 to 14
@@ -151,13 +151,13 @@ Chains
      - 2
      - ``tck`` (50 flip-flops, the TAP segment first), ``core_clk`` (747)
 
-The chains hold 12,752 flip-flops: 12,740 scan flip-flops and the 12 of the
-TAP segment. Their lengths are equal, inside the 2% that the specification
-allows. Of the 108 lockup latches, 106 sit where a chain passes from one
+The chains hold 12,753 flip-flops: 12,741 scan flip-flops and the 12 of the
+TAP segment. Their lengths differ by one flip-flop, inside the 2% that the
+specification allows. Of the 108 lockup latches, 106 sit where a chain passes from one
 clock-gate branch to another on the same clock, one between ``core_clk`` and
 ``ring_clk`` on chain 0, and one between the gated ``tck`` branch of the TAP's
-data register and ``core_clk`` on chain 15. The flow's repair has resized 39
-of them to ``DLLx2``. No chain ends on the first stage of a synchronizer.
+data register and ``core_clk`` on chain 15. The flow's repair has resized
+some of them to ``DLLx2``. No chain ends on the first stage of a synchronizer.
 
 TAP segment
 -----------
@@ -217,7 +217,7 @@ without a lockup latch on the launching clock, if a chain ends on a
 synchronizer's first stage, or if a scan enable or clock gate is not held
 enabled in shift.
 
-``make scan_sim`` shifts a random pattern of 861 bits through every chain
+``make scan_sim`` shifts a random pattern 64 bits longer than the longest chain through every chain
 of the final netlist in four-state simulation, with the clocks and settings of
 shift mode. It reads the shift counts and polarities from the chain
 description, and fails unless every ``scan_out`` returns its pattern, or the
@@ -230,7 +230,8 @@ Results
 -------
 
 The figures above come from ``make scan_chains`` and ``make scan_sim`` on the
-final layout built from commit 0501842 (12,752 flip-flops, 108 lockup latches).
+final layout of run R06 (RTL commit 5bbcb52, 12,753 flip-flops, 108 lockup
+latches). The damaged copies below were made from the layout of run R04.
 
 .. list-table::
    :header-rows: 1
@@ -240,17 +241,17 @@ final layout built from commit 0501842 (12,752 flip-flops, 108 lockup latches).
    * - chains traced
      - 16 of 16, every flip-flop on a chain
    * - lengths
-     - 797 to 797
+     - 797 to 798
    * - shift count
-     - 797, and 796 on chain 15
+     - as the length, and 796 on chain 15
    * - ``scan_out`` polarity
-     - inverted on every chain
+     - true on chain 0, inverted on the others
    * - crossings without a lockup latch
      - none
    * - chain ending on a synchronizer first stage
      - none
    * - shift simulation
-     - pass, 861 bits on each chain, no mismatch
+     - pass, 862 bits on each chain, no mismatch
 
 Each check was also run on a damaged copy of that layout. A DEF with the scan
 input of one flip-flop of chain 7 cut off failed with chain 7 broken after
