@@ -72,3 +72,12 @@ table give the paths, the diagnosis and the fix.
      - 
      - 
      - 7,677 um2 and 3,230 um2 of macros
+   * - R06
+     - 5bbcb52
+     - full sign-off, SIGNOFF PASS
+     - +24.9 ps
+     - 0
+     - +12.5 ps
+     - 0
+     - 0 (deck, 50 windows)
+     - 9,004 um2
