@@ -21,7 +21,18 @@ SLOW_CELL_LIBS = $(foreach vt,RVT LVT SLVT,$(NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm
 
 synth: $(SYNTH_DIR)/$(TOP).v
 
-$(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl
+# A build folder can outlive a checkout, so synthesis reruns when its inputs'
+# content changes, whatever their dates.
+SYNTH_INPUTS = $(sort $(RTL_FILES) $(wildcard constraints/*.sdc)) tools/synth.tcl
+SYNTH_STAMP = $(SYNTH_DIR)/inputs.sha256
+
+$(SYNTH_STAMP): FORCE
+	@mkdir -p $(SYNTH_DIR)
+	@cat $(SYNTH_INPUTS) | sha256sum > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+$(SYNTH_DIR)/$(TOP).v: $(SYNTH_STAMP)
 	mkdir -p $(SYNTH_DIR)
 	$(GATESYN) tools/synth.tcl $(TOP) $(SYNTH_DIR) $(SYNTH_SDC) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log
