@@ -4,8 +4,9 @@
 include tools/tools.mk
 
 SIGNOFF_CONFIG = signoff/lichen_dseq.toml
+SIGNOFF_JOBS = 8
 
-.PHONY: all model signoff signoff_early signoff_function views own_checks scan_chains vt_share
+.PHONY: all model signoff signoff_early signoff_function views own_checks scan_chains vt_share mbist_power
 
 all: place
 
@@ -56,6 +57,13 @@ own_checks: final
 	$(MAKE) scan_sim
 	$(MAKE) vt_share
 
+# power and IR of the all-macro MBIST run, beside the sign-off run's sustained workload
+mbist_power:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only power,ir --out $(MBIST_POWER_DIR) -D power_mode=mbist \
+		-D power_run=test=mbist -D power_from=mbist_from_ns -D power_to=mbist_to_ns
+
 # every level from a clean checkout to GDS, the sign-off run and the own checks
 signoff: synth final views own_checks
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	$(MAKE) mbist_power
+	$(MAKE) ir_rails

@@ -2,38 +2,13 @@
 # is spread evenly over the tap cells, which fill every row at a fixed pitch,
 # and each SRAM carries its own load. Sources are the bump sites.
 
-foreach lef $::env(LEF_FILES) {
-  read_lef $lef
-}
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
-}
-read_def $::env(IR_DEF)
-source $::env(IR_RC)
-file mkdir $::env(IR_DIR)
+source [file join [file dirname [info script]] ir_grid.tcl]
 
-set supply 0.7
 set load_scale 1.0
 set limit_pct 2.4
 
 # load at 1.0: the sustained workload, 56 mW in all, of which the SRAMs take 27 mW
 set total_mw 56.0
-array set macro_mw {fakeregfile_128x64 3.0 fakeregfile_64x64 2.0 fakeram_256x64 3.0}
-
-# bumps on a 50 um array from (25, 25), VDD and VSS in a checkerboard, 16 um pads
-set bump_pitch 50.0
-set bump_origin 25.0
-set bump_pad 16.0
-
-# M8 and M9 have no resistance in the platform: 0.4 ohm a square at their least width, as in sign-off
-set_layer_rc -layer M8 -resistance 0.01
-set_layer_rc -layer M9 -resistance 0.01
-
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set die_width [expr {double([$die xMax]) / $dbu}]
-set die_height [expr {double([$die yMax]) / $dbu}]
 
 # loads
 set taps {}
@@ -59,14 +34,8 @@ puts [format "ir load: %.1f mW in the SRAMs, %.1f mW of logic over %d tap cells"
   [expr {1000 * $macro_total}] [expr {1000 * $logic_total}] [llength $taps]]
 
 # sources
-set sources(VDD) {}
-set sources(VSS) {}
-for {set column 0} {$bump_origin + $column * $bump_pitch < $die_width} {incr column} {
-  for {set row 0} {$bump_origin + $row * $bump_pitch < $die_height} {incr row} {
-    set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
-    lappend sources($net) [list [expr {$bump_origin + $column * $bump_pitch}] \
-      [expr {$bump_origin + $row * $bump_pitch}]]
-  }
+foreach net {VDD VSS} {
+  set sources($net) [bump_sites $net $die_width $die_height]
 }
 
 # Sign-off takes point sources: a few points on each M9 strap of the net under the pad.
@@ -102,29 +71,7 @@ close $toml
 
 set worst_pct 0.0
 foreach {net level} [list VDD $supply VSS 0.0] {
-  set vsrc [file join $::env(IR_DIR) $net.vsrc]
-  set stream [open $vsrc w]
-  foreach point $sources($net) {
-    puts $stream [format "%.3f, %.3f, %.1f, %.3f" {*}$point $bump_pad $level]
-  }
-  close $stream
-
-  set voltages [file join $::env(IR_DIR) $net.csv]
-  set_pdnsim_net_voltage -net $net -voltage $level
-  analyze_power_grid -net $net -vsrc $vsrc -voltage_file $voltages
-
-  # worst departure from the source level over every instance pin
-  set stream [open $voltages r]
-  set drop 0.0
-  while { [gets $stream line] >= 0 } {
-    set fields [split $line ,]
-    set volts [lindex $fields end]
-    if { ![string is double -strict $volts] } {
-      continue
-    }
-    set drop [expr {max($drop, abs($volts - $level))}]
-  }
-  close $stream
+  set drop [rail_drop $net $level $sources($net) $::env(IR_DIR)]
   set drop_pct [expr {100.0 * $drop / $supply}]
   set worst_pct [expr {max($worst_pct, $drop_pct)}]
   puts [format "ir %s: %d bumps, worst drop %.2f mV, %.2f%% of %.2f V at 1.0 load, %.2f%% at 1.25" \

@@ -1,6 +1,21 @@
 include = ["signoff/lichen_dseq.limits.toml", "signoff/lichen_dseq.bumps.toml"]
 design = "design.json"
 
+# the run whose activity gives power: the sustained workload, or with
+# -D power_run=test=mbist -D power_from=mbist_from_ns -D power_to=mbist_to_ns -D power_mode=mbist
+# the all-macro MBIST run; the heavier of the two sets the load
+[vars]
+power_run = "test=workload"
+power_from = "workload_from_ns"
+power_to = "workload_to_ns"
+power_mode = "func"
+
+[power]
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
+mode = "$power_mode"
+
 [files]
 synth = "build/synth/lichen_dseq.v"
 def = "build/layout/results/asap7/lichen_dseq/base/6_final.def"

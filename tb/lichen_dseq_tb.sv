@@ -969,6 +969,8 @@ module lichen_dseq_tb;
     real desc_rate;
     int latency;
     longint hold_start;
+    realtime window_from;
+    realtime window_to;
 
     default_sessions();
     ring_background_start();
@@ -986,6 +988,7 @@ module lichen_dseq_tb;
     run_traffic(400);
 
     // saturated mix; the ring stays idle while the rate is measured
+    window_from = $realtime;
     ring_background_stop();
     event_cycles = 0;
     event_count = 0;
@@ -1041,6 +1044,7 @@ module lichen_dseq_tb;
     gen.loss_pct = 10;
     gen.recovery_pct = 30;
     run_traffic(1500);
+    window_to = $realtime;
     stop_traffic();
     ring_background_stop();
     check_registers();
@@ -1050,6 +1054,8 @@ module lichen_dseq_tb;
     $display("FIGURE event_rate_pct %0d", int'($floor(event_main)));
     $display("FIGURE desc_rate_pct %0d", int'($floor(desc_rate)));
     $display("FIGURE hdr_latency_cycles %0d", latency);
+    $display("FIGURE workload_from_ns %0d", $rtoi(window_from) + 1);
+    $display("FIGURE workload_to_ns %0d", $rtoi(window_to));
     if (event_main < 99.0)
       fail($sformatf("event rate %0.2f%% is below the goal of 99%%", event_main));
     if (desc_rate < 99.0)
@@ -2051,13 +2057,20 @@ module lichen_dseq_tb;
     tap_stop_and_reset("after trst_n with tck stopped in Shift-DR", 1'b1);
   endtask
 
+  // window of the last MBIST run, for power
+  realtime mbist_from;
+  realtime mbist_to;
+
   // MBIST in traffic, a core reset with start left at 1, injected faults (DR-6, DR-10)
   task automatic mbist_run(input string what, input bit [10:0] fails_expected);
     bit [27:0] status;
     longint started;
+    realtime start_time;
+    int run_cycles;
 
     mbist_start_bit(1'b1);
     started = cycle;
+    start_time = $realtime;
     cycles(8);
     gen_commands = 1'b0;
     gen_headers = 1'b0;
@@ -2083,6 +2096,13 @@ module lichen_dseq_tb;
       if (status[27:13] > 2600)
         fail($sformatf("MBIST %s took %0d core cycles, above 2,600", what, status[27:13]));
     end
+
+    // The start bit is updated up to half a tck period (18 core cycles) before
+    // the shift returns, so the window leaves 20 cycles at the end of the run
+    // and 8 at its start, where the start bit is still being synchronized.
+    run_cycles = status[27:13];
+    mbist_from = start_time + 8 * core_period;
+    mbist_to = start_time + (run_cycles - 20) * core_period;
   endtask
 
   task automatic test_mbist();
@@ -2094,6 +2114,8 @@ module lichen_dseq_tb;
     gen_headers = 1'b1;
     cycles(600);
     mbist_run("in traffic", 11'b0);
+    $display("FIGURE mbist_from_ns %0d", $rtoi(mbist_from) + 1);
+    $display("FIGURE mbist_to_ns %0d", $rtoi(mbist_to));
 
     // start stays 1 through a core reset: no new run
     core_reset();
