@@ -125,8 +125,8 @@ LAYOUT_CTS_TCL = flow/cts_pre.tcl flow/cts_post.tcl $(LAYOUT_SDC_FILES)
 LAYOUT_ROUTE_TCL = flow/route_pre.tcl flow/route_post.tcl
 LAYOUT_FINAL_TCL = flow/final_pre.tcl
 
-.PHONY: layout_netlist floorplan place cts grt route final floorplan_ir floorplan_check placed_check layout_picture \
-	layout_report
+.PHONY: layout_netlist floorplan place cts grt route final floorplan_ir ir_rails floorplan_check placed_check \
+	layout_picture layout_report
 
 # the netlist and constraints read into the database; synthesis is run by its own target, never from here
 layout_netlist:
@@ -160,11 +160,26 @@ final: route
 	@$(call layout_stage,6_final,$(LAYOUT_RESULTS)/5_route.sha256 $(LAYOUT_FINAL_TCL),\
 		$(LAYOUT_ORFS) do-finish do-gds,final)
 
-# static IR on the floorplan's grid, in OpenROAD, whose drop analysis takes the M8 and M9 resistance given to it
+# Static IR on the floorplan's grid. Both IR scripts run in laypnr: OpenROAD's
+# drop analysis of the final layout read 34% where laypnr's read 1.6%.
 floorplan_ir: floorplan
 	LEF_FILES="$(LAYOUT_LEFS)" LIB_FILES="$(LAYOUT_TYPICAL_LIB)" IR_DEF=$(LAYOUT_DIR)/floorplan.def \
 	IR_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl IR_DIR=$(LAYOUT_DIR)/ir \
-	$(OPENROAD) -no_init -threads 4 -exit flow/ir_floorplan.tcl | tee $(LAYOUT_DIR)/ir_floorplan.log | grep '^ir'
+	$(LAYPNR) -threads 4 -exit flow/ir_floorplan.tcl | tee $(LAYOUT_DIR)/ir_floorplan.log | grep '^ir'
+
+# static IR of each rail on the final layout at 1.25 times the heavier of the
+# sustained workload and the MBIST run, from their sign-off power tables
+SIGNOFF_DIR ?= build/signoff/lichen_dseq
+MBIST_POWER_DIR ?= build/signoff/lichen_dseq_mbist_power
+IR_RAILS_DIR ?= build/ir_rails
+
+ir_rails:
+	mkdir -p $(IR_RAILS_DIR)
+	LEF_FILES="$(LAYOUT_LEFS)" LIB_FILES="$(LAYOUT_TYPICAL_LIB)" IR_DEF=$(LAYOUT_DIR)/final.def \
+	IR_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl IR_DIR=$(IR_RAILS_DIR) \
+	IR_LOADS="workload $(SIGNOFF_DIR)/power/instances.tsv mbist $(MBIST_POWER_DIR)/power/instances.tsv" \
+	$(LAYPNR) -threads 4 -exit scripts/ir_rails.tcl > $(IR_RAILS_DIR)/ir_rails.log 2>&1; \
+	status=$$?; grep '^ir\|^FIGURE' $(IR_RAILS_DIR)/ir_rails.log; exit $$status
 
 # the floorplan's outline and the placed design against the floorplan and scan targets
 floorplan_check:
