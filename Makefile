@@ -5,6 +5,7 @@ include tools/tools.mk
 
 SIGNOFF_CONFIG = signoff/lichen_dseq.toml
 SIGNOFF_JOBS = 8
+SIGNOFF_FLAGS ?=
 
 .PHONY: all model signoff signoff_early signoff_function views own_checks scan_chains vt_share mbist_power
 
@@ -64,6 +65,6 @@ mbist_power:
 
 # every level from a clean checkout to GDS, the sign-off run and the own checks
 signoff: synth final views own_checks
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) mbist_power
 	$(MAKE) ir_rails
