@@ -59,7 +59,7 @@ Bench runs are named by their plusargs.
      - At about 3 W/mm2 the scaled IR drop was over the 2.4% that the 1.0 load may take.
      - minor
      - The grid is sized by an IR run on the floorplan with bump-pad feeds on a 50 um checkerboard.
-     - floorplan IR run (R02), sign-off IR (R04)
+     - floorplan IR run (R02), sign-off IR (R04), sign-off power and IR of the workload and the MBIST run with the own IR report per rail at 1.25 times both loads (R07)
    * - DR-10
      - A fail bit set in the cycle that done rose could be read late.
      - minor

@@ -81,3 +81,12 @@ table give the paths, the diagnosis and the fix.
      - 0
      - 0 (deck, 50 windows)
      - 9,004 um2
+   * - R07
+     - 5bbcb52
+     - full sign-off, SIGNOFF PASS; power and IR of the MBIST run
+     - +24.9 ps
+     - 0
+     - +12.5 ps
+     - 0
+     - 0 (deck, 50 windows)
+     - 9,004 um2
