@@ -63,8 +63,8 @@ mbist_power:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only power,ir --out $(MBIST_POWER_DIR) -D power_mode=mbist \
 		-D power_run=test=mbist -D power_from=mbist_from_ns -D power_to=mbist_to_ns
 
-# every level from a clean checkout to GDS, the sign-off run and the own checks
-signoff: synth final views own_checks
+# every level from a clean checkout to GDS, the hand-off views, the sign-off run and the own checks
+signoff: synth final views own_checks handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) mbist_power
 	$(MAKE) ir_rails
