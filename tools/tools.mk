@@ -13,9 +13,11 @@ UNITS = $(filter-out $(TOP),$(basename $(notdir $(wildcard rtl/*.v))))
 
 NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 MACRO_LIBS = $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64,$(NLDM)/$(macro).lib)
-SLOW_CELL_LIBS = $(foreach vt,RVT LVT SLVT,$(NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
-	$(NLDM)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-	$(foreach group,AO OA SIMPLE,$(NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz))
+CELL_LIBS = $(foreach vt,RVT LVT SLVT,$(NLDM)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+	$(NLDM)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(foreach group,AO OA SIMPLE,$(NLDM)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_211120.lib.gz))
+SLOW_CELL_LIBS = $(call CELL_LIBS,SS)
+FAST_CELL_LIBS = $(call CELL_LIBS,FF)
 
 .PHONY: synth synth_units equiv sim sim_netlist
 
@@ -245,3 +247,36 @@ scan_sim: scan_chains
 		$(SCAN_SIM_DIR)/kit_models.v $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv \
 		--top scan_shift_tb --seed $(SCAN_SIM_SEED) +chains=$(abspath $(SCAN_CHAINS)) > $(SCAN_SIM_DIR)/scan_sim.log 2>&1; \
 	status=$$?; grep -E '^chain|scan shift|rror|atal' $(SCAN_SIM_DIR)/scan_sim.log | head -40; exit $$status
+
+# ---- hand-off views of the final layout ----
+
+HANDOFF_DIR ?= build/handoff
+HANDOFF_MODES = func mbist tap shift capture
+HANDOFF_VIEW = LEF_FILES="$(LAYOUT_LEFS)" VIEW_DEF=$(LAYOUT_DIR)/final.def $(LAYPNR) -threads 4 -exit \
+	scripts/handoff_views.tcl
+
+.PHONY: handoff
+
+# GDS, netlist and parasitics as the layout wrote them; LEF, constraints and
+# timing views from the final DEF, a corner or a mode a session
+handoff: final
+	mkdir -p $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/spef
+	cp $(LAYOUT_RESULTS)/6_final.gds $(HANDOFF_DIR)/lichen_dseq.gds
+	cp $(LAYOUT_RESULTS)/6_final.v $(HANDOFF_DIR)/lichen_dseq.v
+	cp $(LAYOUT_RESULTS)/report_slow.spef $(HANDOFF_DIR)/spef/lichen_dseq_slow.spef
+	cp $(LAYOUT_RESULTS)/report_fast.spef $(HANDOFF_DIR)/spef/lichen_dseq_fast.spef
+	VIEW=abstract VIEW_FILE=$(HANDOFF_DIR)/lichen_dseq.lef LIB_FILES="$(LAYOUT_SLOW_LIBS)" \
+		$(HANDOFF_VIEW) > $(HANDOFF_DIR)/abstract.log 2>&1
+	for mode in $(HANDOFF_MODES); do \
+		VIEW=sdc VIEW_SDC=constraints/$$mode.sdc VIEW_SPEF=$(HANDOFF_DIR)/spef/lichen_dseq_slow.spef \
+		VIEW_FILE=$(HANDOFF_DIR)/sdc/lichen_dseq_$$mode.sdc LIB_FILES="$(LAYOUT_SLOW_LIBS)" \
+		$(HANDOFF_VIEW) > $(HANDOFF_DIR)/sdc/$$mode.log 2>&1 || exit 1; \
+	done
+	VIEW=liberty VIEW_SDC=$(HANDOFF_DIR)/sdc/lichen_dseq_func.sdc VIEW_SPEF=$(HANDOFF_DIR)/spef/lichen_dseq_slow.spef \
+		VIEW_FILE=$(HANDOFF_DIR)/lib/lichen_dseq_slow.lib LIB_FILES="$(LAYOUT_SLOW_LIBS)" \
+		$(HANDOFF_VIEW) > $(HANDOFF_DIR)/lib/slow.log 2>&1
+	VIEW=liberty VIEW_SDC=$(HANDOFF_DIR)/sdc/lichen_dseq_func.sdc VIEW_SPEF=$(HANDOFF_DIR)/spef/lichen_dseq_fast.spef \
+		VIEW_FILE=$(HANDOFF_DIR)/lib/lichen_dseq_fast.lib LIB_FILES="$(FAST_CELL_LIBS) $(MACRO_LIBS)" \
+		$(HANDOFF_VIEW) > $(HANDOFF_DIR)/lib/fast.log 2>&1
+	grep -h '^view' $(HANDOFF_DIR)/abstract.log $(HANDOFF_DIR)/sdc/*.log $(HANDOFF_DIR)/lib/*.log
+
