@@ -82,6 +82,15 @@ SIGNOFF PASS, 28 checks passed (lock included, as the run was made beside the
 locked limits), setup +24.9 ps, hold +12.5 ps, 56,290 placed cells. Check
 lines and notes are in ``r07_signoff_excerpt.txt``.
 
+Repeat with the hand-off views
+------------------------------
+
+After the hand-off views joined ``make signoff``, the whole run was repeated
+at commit 371bee5 in a fresh clone with an empty build folder, without
+``--record``. It ended in SIGNOFF PASS with 29 checks passed, the record check
+among them (23 figures within 2% of ``runs/signoff.csv``), wrote every view,
+and gave the same power and IR figures to the last digit printed.
+
 Found on the way
 ----------------
 
