@@ -122,3 +122,10 @@ min = 99.0
 [[goal]]
 figure = "bench_hdr_latency_cycles"
 max = 10.0
+
+# outline fixed at RTL freeze: 54% starting utilization of the synthesized
+# netlist with scan flip-flops, die 184.30 x 122.85 um
+[[goal]]
+figure = "die_area_um2"
+min = 22400.0
+max = 22700.0
