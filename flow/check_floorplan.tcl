@@ -41,6 +41,9 @@ foreach {what ratio} [list core [expr {$core_width / $core_height}] die [expr {$
   }
 }
 puts [format "check: core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
+if { abs($die_width - 184.302) > 0.001 || abs($die_height - 122.85) > 0.001 } {
+  fault [format "die %.3f x %.3f um is not the 184.302 x 122.850 um fixed at RTL freeze" $die_width $die_height]
+}
 
 # utilization of the floorplan, taps left out
 set cell_area 0.0
@@ -58,8 +61,8 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "check: utilization %.1f%% (cells %.0f um2, macros %.0f um2)" $utilization $cell_area $macro_area]
-if { $stage == "floorplan" && abs($utilization - 54.0) > 1.0 } {
-  fault [format "utilization %.1f%% at the floorplan, not 54%% within one point" $utilization]
+if { $stage == "floorplan" && $utilization > 55.0 } {
+  fault [format "utilization %.1f%% at the floorplan, above the 54%% of RTL freeze by more than one point" $utilization]
 }
 
 # macros: count, orientation, side, grid, keep-out

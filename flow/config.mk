@@ -33,7 +33,7 @@ export GDS_ALLOW_EMPTY = fake.*
 export NUM_CORES = 8
 export OR_SEED = 1
 
-# floorplan: CORE_AREA and DIE_AREA from the netlist, 54% with every flop at its scan area
+# floorplan: CORE_AREA and DIE_AREA fixed at RTL freeze, written by outline.tcl
 -include $(WORK_HOME)/outline.mk
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl

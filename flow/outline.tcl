@@ -1,12 +1,13 @@
-# Core and die outline from the synthesized netlist. Every plain flop is
-# counted at its scan twin's area, because the swap follows the floorplan.
+# Core and die outline, fixed at RTL freeze from 54% starting utilization of
+# the frozen netlist. The starting utilization of the current netlist is
+# reported against it, with every plain flop at its scan twin's area, because
+# the swap follows the floorplan.
 foreach lef $::env(OUTLINE_LEFS) {
   read_lef $lef
 }
 read_verilog $::env(OUTLINE_NETLIST)
 link_design $::env(OUTLINE_TOP)
 
-set target_util 0.54
 set aspect 1.5
 set site_width 0.054
 set row_height 0.27
@@ -43,9 +44,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   set cell_area [expr {$cell_area + [master_area $master]}]
 }
 
-set core_area [expr {($cell_area + $macro_area) / $target_util}]
-set core_height [expr {$row_height * round(sqrt($core_area / $aspect) / $row_height)}]
-set core_width [expr {$site_width * round($aspect * $core_height / $site_width)}]
+set core_width 177.822
+set core_height 118.530
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 
