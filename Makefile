@@ -66,5 +66,6 @@ mbist_power:
 # every level from a clean checkout to GDS, the hand-off views, the sign-off run and the own checks
 signoff: synth final views own_checks handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) xprop
 	$(MAKE) mbist_power
 	$(MAKE) ir_rails
