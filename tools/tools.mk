@@ -248,6 +248,25 @@ scan_sim: scan_chains
 		--top scan_shift_tb --seed $(SCAN_SIM_SEED) +chains=$(abspath $(SCAN_CHAINS)) > $(SCAN_SIM_DIR)/scan_sim.log 2>&1; \
 	status=$$?; grep -E '^chain|scan shift|rror|atal' $(SCAN_SIM_DIR)/scan_sim.log | head -40; exit $$status
 
+# ---- four-state simulation from reset ----
+
+# the final netlist from an unknown state through every reset at its minimum
+# length, failing on X or Z at any valid or ready output, ring_out_valid or tdo
+XPROP_NETLIST ?= $(LAYOUT_DIR)/final.v
+XPROP_DIR ?= build/xprop
+
+.PHONY: xprop
+
+xprop:
+	mkdir -p $(XPROP_DIR)
+	$(GATESYN) models $(foreach lib,$(SLOW_CELL_LIBS),--lib $(lib)) -o $(XPROP_DIR)/cell_models.v > $(XPROP_DIR)/models.log 2>&1
+	tclsh tests/scan/kit_models.tcl $(XPROP_NETLIST) $(XPROP_DIR)/cell_models.v $(XPROP_DIR)/kit_models.v $(SLOW_CELL_LIBS)
+	$(POPPY) sim -nospecify --threads 4 --build-threads 4 $(SCAN_MACRO_MODELS) $(XPROP_DIR)/cell_models.v \
+		$(XPROP_DIR)/kit_models.v $(XPROP_NETLIST) tests/xprop/xprop_tb.sv \
+		--top xprop_tb > $(XPROP_DIR)/xprop.log 2>&1; \
+	status=$$?; grep -q '^xprop PASS' $(XPROP_DIR)/xprop.log || status=1; \
+	grep -iE 'xprop|error|fatal' $(XPROP_DIR)/xprop.log | head -60; exit $$status
+
 # ---- hand-off views of the final layout ----
 
 HANDOFF_DIR ?= build/handoff
