@@ -7,7 +7,7 @@ SIGNOFF_CONFIG = signoff/lichen_dseq.toml
 SIGNOFF_JOBS = 8
 SIGNOFF_FLAGS ?=
 
-.PHONY: all model signoff signoff_early signoff_function views own_checks scan_chains vt_share mbist_power
+.PHONY: all model signoff signoff_early signoff_function views own_checks scan_chains test_doc vt_share mbist_power
 
 all: place
 
@@ -43,6 +43,10 @@ scan_chains:
 	$(OPENROAD) -no_init -threads 4 -exit scripts/scan_chains.tcl > $(HANDOFF_DIR)/scan_chains.log 2>&1; \
 	status=$$?; grep '^scan' $(HANDOFF_DIR)/scan_chains.log; exit $$status
 
+# the chain table and figures of the test document against the chains traced from the final layout
+test_doc: scan_chains
+	python3 scripts/test_doc_check.py doc/test.rst $(SCAN_CHAINS)
+
 # SLVT share of the cells and utilization of the final layout
 VT_DEF ?= $(LAYOUT_DIR)/final.def
 
@@ -52,10 +56,11 @@ vt_share:
 		> $(HANDOFF_DIR)/vt_share.log 2>&1; status=$$?; grep '^vt\|^FIGURE' $(HANDOFF_DIR)/vt_share.log; exit $$status
 
 # the project's own checks on the final layout: clock insertion and skew at
-# both corners, scan chains and shift, Vt share and utilization
+# both corners, scan chains and shift, the test document, Vt share and utilization
 own_checks: final
 	$(MAKE) layout_report REPORT_STAGE=final
 	$(MAKE) scan_sim
+	$(MAKE) test_doc
 	$(MAKE) vt_share
 
 # power and IR of the all-macro MBIST run, beside the sign-off run's sustained workload

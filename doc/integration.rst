@@ -30,11 +30,46 @@ Views
    * - ``scan_chains.txt``
      - the chains traced from the final netlist (see the test description)
 
+Memory macros
+-------------
+
 The memory macros are the platform's ``fakeregfile_128x64``,
 ``fakeregfile_64x64`` and ``fakeram_256x64``, which have no layout and a
-typical timing view only. The chip's memory compiler views replace them, and
-their layouts must be merged into the chip's GDS. Sign-off checked them as
-their LEF pins.
+typical timing view only (TT, 0.7 V, 25 C). The chip's memory compiler views
+replace them, and their layouts must be merged into the chip's GDS. Sign-off
+checked them as their LEF pins and timed them with the typical view at both
+corners, so every slack on a path to or from a macro is an estimate until the
+compiler's corner views are read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Instances
+     - Size
+     - Pins
+   * - ``fakeregfile_128x64``, two-port
+     - ``u_st0_lo``, ``u_st0_hi``, ``u_st1_lo``, ``u_st1_hi``
+     - 8.36 x 33.6 um
+     - ``rclk``, ``ren_in``, ``raddr_in[6:0]``, ``rdata_out[63:0]``, ``wclk``, ``wen_in``, ``waddr_in[6:0]``, ``wdata_in[63:0]``, ``wmask_in[63:0]``
+   * - ``fakeregfile_64x64``, two-port
+     - ``u_bm0_lo``, ``u_bm0_hi``, ``u_bm1_lo``, ``u_bm1_hi``, ``u_rt_lo``, ``u_rt_hi``
+     - 8.36 x 28.0 um
+     - as above, with ``raddr_in[5:0]`` and ``waddr_in[5:0]``
+   * - ``fakeram_256x64``, single-port
+     - ``u_cring``
+     - 16.72 x 42.0 um
+     - ``clk``, ``ce_in``, ``we_in``, ``addr_in[7:0]``, ``wd_in[63:0]``, ``rd_out[63:0]``
+
+In the netlist each macro is ``u_macro`` inside its wrapper, under
+``g_macro`` for the two-port ones (``u_st0_lo.g_macro.u_macro``,
+``u_cring.u_macro``). Every signal pin is on M4, and VDD and VSS are M4
+straps across the macro. Both clocks of a two-port macro are ``core_clk``,
+and ``wmask_in`` is tied high, so only whole words are written. Every input
+comes through the BIST multiplexers, and the read data goes to the core and
+to the macro's BIST comparator, both of which take it in the cycle after the
+read. A compiler macro must keep these pins and that read latency, or the
+wrappers change and the block is rebuilt.
 
 Placement and pins
 ------------------
@@ -59,11 +94,50 @@ behind each interface, so they name one register clock pin each
 The timing views are nominal. They leave out the port drivers, which would be
 counted into every arc, and the block's clock uncertainty and OCV derates,
 which the chip applies on its own. They are written from the ``func``
-constraints, with the clock tree's insertion inside the arcs (``core_clk``
-277 ps at SS and 175 ps at FF). Path exceptions that name ``-through`` or
-``-to`` points are left out of the views, so a view can be tighter than the
-block, never looser. The smallest margin inside the block is hold at FF,
-12.5 ps.
+constraints, with the clock tree's insertion of the table below inside the
+arcs. Path exceptions that name ``-through`` or ``-to`` points are left out
+of the views, so a view can be tighter than the block, never looser.
+
+.. list-table:: Clock trees of the final layout
+   :header-rows: 1
+
+   * - Clock
+     - Insertion at SS
+     - Skew at SS
+     - Insertion at FF
+     - Skew at FF
+     - Run
+   * - ``core_clk``
+     - 277.0 ps
+     - 32.9 ps
+     - 174.5 ps
+     - 28.6 ps
+     - R07
+   * - ``ring_clk``
+     - 108.5 ps
+     - 5.1 ps
+     - 60.3 ps
+     - 4.1 ps
+     - R07
+   * - ``tck``
+     - 106.1 ps
+     - 3.9 ps
+     - 64.8 ps
+     - 8.1 ps
+     - R07
+
+Insertion is the latest arrival at a flip-flop or macro clock pin, measured
+from the clock port on the extracted final layout, and skew is the spread of
+arrivals over those pins. The lockup latches are left out. The
+specification holds insertion to 350 ps and skew to 80 ps, to match the
+neighbouring blocks.
+
+The smallest margin inside the block is hold at FF, +12.5 ps (R07), the
+worst over every mode with 5% OCV and the 8 ps hold uncertainty. Timed flat
+across a hierarchy, hold inside a block can read 4 to 6 ps worse than the
+block timed alone. A flat top must therefore leave 6 ps of the margin for
+that, and can spend at most 6.5 ps (R07) on its own uncertainty and derates
+on the block's paths.
 
 Power
 -----
@@ -71,26 +145,36 @@ Power
 .. list-table::
    :header-rows: 1
 
-   * - Run
+   * - Activity
      - Power
+     - Static drop, worst rail, at the load (sign-off)
      - Static drop, worst rail, at 1.25 times the load
+     - Run
    * - sustained workload
      - 41.2 mW, of which macros 27.1 mW
+     - 1.48% (10.4 mV)
      - 1.94% (13.6 mV on VDD)
+     - R07
    * - all-macro MBIST
      - 34.0 mW, of which macros 27.0 mW
-     - 1.89%
+     - 1.43% (10.0 mV)
+     - 1.89% (13.2 mV on VDD)
+     - R07
 
 The drop is taken from bump pads on a 50 um checkerboard that starts at
 (25, 25) um, VDD where the column and row indices add up to an even number.
-Drops add between levels, so the bumps and the package must take no more than
-the remaining 1.06% of the 3% budget at 1.25 times the load. The macro loads
-are the specification's (3 mW for each 128x64 and 256x64 macro, 2 mW for each
-64x64 macro).
+Drops add between levels. The specification allows 3% per rail at 1.25
+times the heavier load, and the block takes 1.94% of it (R07), so the bumps
+and the package must take no more than the remaining 1.06% (R07) at 1.25
+times the load. The macro loads are the specification's (3 mW for each 128x64
+and 256x64 macro, 2 mW for each 64x64 macro), so power and drop are
+estimates.
 
 Test
 ----
 
-Scan, the test modes and the TAP are described in ``doc/test.rst``, and the
-TAP and MBIST registers in ``doc/interface.rst``. The IDCODE manufacturer
-field is a placeholder to be replaced at chip integration.
+Scan and the test modes are described in Lichen-DSEQ test modes and scan
+chains, and the TAP and MBIST registers in the Test access port section of
+the Lichen-DSEQ interface specification. The IDCODE manufacturer field is a
+placeholder. The value is built into the netlist, so replacing it at chip
+integration needs a rebuild of the block.

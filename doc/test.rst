@@ -53,11 +53,13 @@ Modes
      - all three at 10 ns, one phase
      - flip-flops take their functional inputs
 
-With ``scan_mode`` at 1, ``core_rst_n`` and ``ring_rst_n`` bypass their
-synchronizers and act on their logic directly, and the TAP's asynchronous
-reset is held inactive whatever ``trst_n`` is. The resets are therefore free
-while the chains shift. In capture they are test inputs like any other: 1 for
-functional capture, 0 to capture the reset state.
+With ``scan_mode`` at 1 the TAP's asynchronous reset is held inactive
+whatever ``trst_n`` is, so that the TAP's flip-flops shift. ``core_rst_n`` and
+``ring_rst_n`` keep their two-flop synchronizers in every mode. The
+synchronizer stages and the registered reset tree behind them are scan
+flip-flops, so the internal resets are loaded through the chains like any
+other state. The reset pins are don't care in shift. In capture they are test
+data, taken only by the first synchronizer stage.
 
 Ports
 -----
@@ -111,9 +113,9 @@ Set ``scan_mode`` and ``scan_en`` to 1 and run the three clocks together at
 10 ns. Change ``scan_in`` after each rising edge and strobe ``scan_out``
 before the next one. A bit applied after rising edge ``k`` appears at
 ``scan_out`` after edge ``k + S``, where ``S`` is the chain's shift count in
-the table below. Every chain holds an odd number of inversions, so
-``scan_out`` returns the complement of what was shifted in. A full load or
-unload takes 797 cycles, 7.97 us at 100 MHz.
+the table below, true or complemented as its ``scan_out`` column gives. A
+full load or unload takes 798 cycles, 7.98 us at 100 MHz, set by the longest
+shift count.
 
 To capture, set ``scan_en`` to 0, give one rising edge on all three clocks,
 and set ``scan_en`` back to 1 before the next edge. Signal paths between the
@@ -137,7 +139,7 @@ Chains
      - 798
      - true
      - 13
-     - ``core_clk`` (689 flip-flops), ``ring_clk`` (108)
+     - ``core_clk`` (690 flip-flops), ``ring_clk`` (108)
    * - 1 to 14
      - 797 each
      - 797
@@ -153,11 +155,13 @@ Chains
 
 The chains hold 12,753 flip-flops: 12,741 scan flip-flops and the 12 of the
 TAP segment. Their lengths differ by one flip-flop, inside the 2% that the
-specification allows. Of the 108 lockup latches, 106 sit where a chain passes from one
-clock-gate branch to another on the same clock, one between ``core_clk`` and
-``ring_clk`` on chain 0, and one between the gated ``tck`` branch of the TAP's
-data register and ``core_clk`` on chain 15. The flow's repair has resized
-some of them to ``DLLx2``. No chain ends on the first stage of a synchronizer.
+specification allows. Of the 108 lockup latches, 106 sit where a chain passes
+from one clock-gate branch to another on the same clock, one between
+``core_clk`` and ``ring_clk`` on chain 0, and one between the gated ``tck``
+branch of the TAP's data register and ``core_clk`` on chain 15. The flow's
+repair has resized some of them to ``DLLx2`` or ``DLLx3`` and moved a few to
+the low-threshold library. No chain ends on the first stage of a
+synchronizer.
 
 TAP segment
 -----------
@@ -217,20 +221,20 @@ without a lockup latch on the launching clock, if a chain ends on a
 synchronizer's first stage, or if a scan enable or clock gate is not held
 enabled in shift.
 
-``make scan_sim`` shifts a random pattern 64 bits longer than the longest chain through every chain
-of the final netlist in four-state simulation, with the clocks and settings of
-shift mode. It reads the shift counts and polarities from the chain
-description, and fails unless every ``scan_out`` returns its pattern, or the
-complement, after exactly that many cycles. Cell models are made from the slow
-Liberty at build time. The simulation has no delays, so it checks the
-connections and the lockup latch and clock gate behaviour, not shift hold
-timing, which sign-off checks in the ``shift`` mode.
+``make scan_sim`` shifts a random pattern 64 bits longer than the longest
+chain through every chain of the final netlist in four-state simulation, with
+the clocks and settings of shift mode. It reads the shift counts and
+polarities from the chain description, and fails unless every ``scan_out``
+returns its pattern, or the complement, after exactly that many cycles. Cell
+models are made from the slow Liberty at build time. The simulation has no
+delays, so it checks the connections and the lockup latch and clock gate
+behaviour, not shift hold timing, which sign-off checks in the ``shift`` mode.
 
 Results
 -------
 
 The figures above come from ``make scan_chains`` and ``make scan_sim`` on the
-final layout of run R06 (RTL commit 5bbcb52, 12,753 flip-flops, 108 lockup
+final layout of run R07 (RTL commit 5bbcb52, 12,753 flip-flops, 108 lockup
 latches). The damaged copies below were made from the layout of run R04.
 
 .. list-table::
