@@ -7,7 +7,7 @@ SIGNOFF_CONFIG = signoff/lichen_dseq.toml
 SIGNOFF_JOBS = 8
 SIGNOFF_FLAGS ?=
 
-.PHONY: all model signoff signoff_early signoff_function views own_checks scan_chains test_doc vt_share mbist_power
+.PHONY: all model signoff signoff_early signoff_function views own_checks scan_chains test_doc vt_share mbist_power drc_seeds
 
 all: place
 
@@ -67,6 +67,19 @@ own_checks: final
 mbist_power:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only power,ir --out $(MBIST_POWER_DIR) -D power_mode=mbist \
 		-D power_run=test=mbist -D power_from=mbist_from_ns -D power_to=mbist_to_ns
+
+# the DRC deck on further samples of the die's windows, beside the sign-off run's own
+DRC_SEEDS = 1 2 3 4 5 6 7 8 9 10
+DRC_SEED_DIRS = $(foreach seed,$(DRC_SEEDS),build/drc/seed_$(seed))
+
+drc_seeds: $(DRC_SEED_DIRS)
+	$(PYTHON_EXE) scripts/drc_windows.py $(LAYOUT_RESULTS)/6_final.gds 19 13 80 \
+		build/signoff/lichen_dseq/drc $(foreach dir,$(DRC_SEED_DIRS),$(dir)/drc)
+
+build/drc/seed_%:
+	mkdir -p build/drc
+	signoff run $(SIGNOFF_CONFIG) -j 4 --only drc --seed $* --out $@ > $@.log 2>&1; status=$$?; \
+		tail -4 $@.log; grep -q '^PASS  drc' $@.log && [ $$status -eq 0 ] || { rm -rf $@; exit 1; }
 
 # every level from a clean checkout to GDS, the hand-off views, the sign-off run and the own checks
 signoff: synth final views own_checks handoff
