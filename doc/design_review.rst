@@ -110,3 +110,33 @@ Bench runs are named by their plusargs.
      - serious
      - Ring reads go first while the head waits in the ring; far completions wait in their queues until they fall inside the window.
      - ``test=workload`` (a read held 30 cycles at the head, then the event rate)
+
+.. list-table:: Review after RTL freeze
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F-1
+     - A write task's bitmap marked the PDUs of its burst and a recovery R2T cleared them, but since R2-3 no check reads those bits, so the marks were logic that no port depends on. With PDUs 4 to 7 of an 8-PDU burst still queued, a recovery R2T for PDUs 2 to 6 sends PDUs 4 to 6 twice either way.
+     - minor
+     - The marks and their masks are removed, and a write task's bitmap slot stays cleared. Queued ranges are not trimmed, and the target drops the repeats, as the specification's peer rules state. The four 64x64 bitmap macros keep their size, since reads use them.
+     - ``test=writes`` (the recovery R2T of PDUs 2 to 6 over queued PDUs 4 to 7); sign-off of the changed RTL (R08)
+   * - F-2
+     - Descriptors waited behind SNACKs with no bound, and the turn order between the two pipelines' SNACKs was untested, so one pipeline could hold the other's SNACK off.
+     - serious
+     - After a SNACK leaves while a descriptor waits, the descriptor goes next. A SNACK then waits behind at most three words and leaves within 13 cycles of its header, and at most one SNACK leaves between two descriptors of one range.
+     - ``test=reads`` (one pipeline offers a SNACK in every cycle while the other's SNACK and a write range wait)
+   * - F-3
+     - ``make sim`` ran the four-state simulation on the RTL only, and ``make signoff`` did not run it.
+     - minor
+     - A four-state run from reset on the final netlist fails on any unknown valid or ready output, ``ring_out_valid`` or ``tdo``.
+     - ``make xprop`` in ``make signoff``; fails on a netlist copy whose ``desc_valid`` flip-flop has lost its reset (R08)
+   * - F-4
+     - The descriptor rate of the sustained workload was 99.85%. A short range that arrived while the segmenter held three cycles of work took the path through the R2T table (queue, table write, table read) and landed one cycle after the segmenter ran dry.
+     - minor
+     - A queue head goes straight to the segmenter when the R2T table is empty and no read is in flight, as an arriving range already could.
+     - ``test=workload`` (descriptor rate 100%, 3,368 of 3,368 cycles)

@@ -236,10 +236,16 @@ burst is done. The burst is handed to the segmenter.
 
 A recovery R2T (``recovery`` 1) is in range when the task has an open burst,
 ``length`` is at least 1, ``offset - burst offset`` is a multiple of ``T``,
-and ``offset`` to ``offset + length`` lies inside the burst. Its PDUs may be
-marked or already cleared, so the same PDU can be requested again as often as
-the target asks. It clears the bits of its PDUs and hands the range to the
-segmenter. Its ``ttt`` is the one that the descriptors carry.
+and ``offset`` to ``offset + length`` lies inside the burst. The same PDU can
+be requested again as often as the target asks. The range is handed to the
+segmenter as it stands, and its ``ttt`` is the one that the descriptors carry.
+Ranges that are still queued are not trimmed. For example, an R2T asks for
+PDUs 0 to 7, the descriptors of PDUs 0 to 3 have left, those of 4 to 7 wait
+behind a low ``desc_ready``, and a recovery R2T asks for PDUs 2 to 6. The
+descriptors of PDUs 4 to 7 leave with the first R2T's ``ttt``, then those of
+PDUs 2 to 6 with the recovery R2T's ``ttt`` and ``recovery`` set, so PDUs 4
+to 6 are sent twice and the target drops the repeats (see the peer rules).
+Write tasks keep no per-PDU state, and their bitmap slot stays cleared.
 
 The segmenter cuts each range handed to it into Data-Out descriptors of at most
 ``T`` bytes, in ascending offset, one a cycle. The first descriptor's DataSN is
@@ -265,13 +271,13 @@ DataSN not yet received. Bit ``datasn mod BITMAP_W`` stands for ``datasn``.
      - dropped, ``dup``
    * - ``datasn >= base + BITMAP_W``
      - dropped, ``window``
-
-The bit test comes first, so a Data-In beyond the window whose bit position
-holds a received PDU of the window is counted as ``dup``. Both are dropped.
    * - ``datasn > next``
      - bit set; one SNACK for DataSNs ``next`` to ``datasn - 1``; ``next`` becomes ``datasn + 1``
    * - otherwise
      - bit set; ``next`` becomes the larger of ``next`` and ``datasn + 1``
+
+The bit test comes first, so a Data-In beyond the window whose bit position
+holds a received PDU of the window is counted as ``dup``. Both are dropped.
 
 After the bit is set, ``base`` moves up to the lowest DataSN whose bit is clear,
 and the bits that it passes are cleared, in the same cycle. The next event of
@@ -322,6 +328,9 @@ which the protocol model assumes.
 - A new R2T does not discard queued ranges of the task's earlier burst, so
   after a recovery R2T that the target sent on a timeout, the target can get
   one Data-Out twice, also after its Response. The target drops the second.
+- A recovery R2T does not trim ranges of its burst that are still queued, so
+  the target can get a Data-Out twice when it asks again for a PDU whose first
+  descriptor has not yet left. The target drops the second.
 - A descriptor already on ``desc_data`` when its task ends is still sent, and
   if ``desc_ready`` stays low it can follow the task's completion. It carries
   the old full Initiator Task Tag, so the target drops it.
@@ -360,9 +369,22 @@ Descriptors
      - ``length``
      - 0
 
-SNACKs and Data-Out descriptors share the stream. SNACKs have priority at each
-descriptor boundary; the order between a task's SNACK and another task's
-descriptors is free, and descriptors of one range are never reordered.
+SNACKs and Data-Out descriptors share the stream, and descriptors of one
+range are never reordered. A SNACK goes ahead of a waiting descriptor, but
+once a SNACK has left while a descriptor waited, that descriptor leaves next.
+When both pipelines have a SNACK waiting, they take turns. The order between a
+task's SNACK and another task's descriptors is otherwise free.
+
+With ``desc_ready`` high in every cycle, these turns bound each wait:
+
+- At most one SNACK leaves between two descriptors of one range, so a range of
+  ``n`` PDUs leaves within ``2n - 1`` cycles of its first descriptor, however
+  many SNACKs the pipelines offer.
+- A SNACK at the head of its pipeline's queue waits behind at most three other
+  words (two descriptors and one SNACK of the other pipeline). A header whose
+  pipeline has no earlier SNACK queued yields its SNACK at most 13 cycles
+  after its transfer, the 10 cycles of the uncontended path and these three,
+  even while the other pipeline offers a SNACK in every cycle.
 
 Completions
 -----------
@@ -488,7 +510,13 @@ segmenter.
 Test access port
 ----------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register and has no
+boundary-scan register. Every register shifts least significant bit first,
+from ``tdi`` into its top bit and out of bit 0 on ``tdo``. ``tdo`` changes on
+the falling edge of ``tck``. It carries bit 0 of the shifting register in
+Shift-IR and Shift-DR and is driven to 0 in every other state, as it has no
+output enable. Update-IR and Update-DR take effect at the rising edge of
+``tck`` that leaves the Update state.
 
 .. list-table:: Instructions
    :header-rows: 1
@@ -497,21 +525,67 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register.
      - Name
      - Data register
    * - 0x1
-     - IDCODE (after reset)
-     - 32 bits, the ``IDCODE`` parameter
+     - IDCODE (after reset and in Test-Logic-Reset)
+     - IDCODE, 32 bits
    * - 0x8
      - MBIST_CTRL
-     - 1 bit, ``start``
+     - MBIST_CTRL, 1 bit
    * - 0x9
      - MBIST_STATUS
-     - 28 bits, read only; all zeros until ``done``
-   * - 0xF and all others
+     - MBIST_STATUS, 28 bits
+   * - 0x0, 0x2 to 0x7, 0xA to 0xF
      - BYPASS
-     - 1 bit
+     - BYPASS, 1 bit
 
-The IDCODE parameter's default is 0x1D5E0001: version 0x1, part 0xD5E0, and
-manufacturer 0x000 with bit 0 set, to be replaced at chip integration. Capture-IR
-loads 0b0001.
+Capture-IR loads 0b0001, so the first four bits out of Shift-IR are 1, 0, 0,
+0.
+
+.. list-table:: Data registers
+   :header-rows: 1
+
+   * - Register
+     - Width
+     - Capture-DR loads
+     - Update-DR
+   * - IDCODE
+     - 32
+     - 0x1D5E0001
+     - no effect
+   * - MBIST_CTRL
+     - 1
+     - bit 0 ``start``, its present value
+     - ``start`` takes bit 0
+   * - MBIST_STATUS
+     - 28
+     - the run's status, or all zeros until ``done`` has passed the TAP's synchronizer
+     - no effect
+   * - BYPASS
+     - 1
+     - 0
+     - no effect
+
+.. list-table:: IDCODE
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value
+   * - 31:28
+     - version
+     - 0x1
+   * - 27:12
+     - part number
+     - 0xD5E0
+   * - 11:1
+     - manufacturer
+     - 0x000, a placeholder
+   * - 0
+     - fixed
+     - 1
+
+The IDCODE value is the default of the ``IDCODE`` parameter of the TAP. It is
+built into the netlist, so another manufacturer code needs a rebuild of the
+block.
 
 .. list-table:: MBIST_STATUS
    :header-rows: 1
@@ -519,42 +593,117 @@ loads 0b0001.
    * - Bits
      - Field
    * - 0
-     - ``done``
+     - ``done``, 1 once the run has finished
    * - 1
-     - ``fail``, OR of the bits below
+     - ``fail``, OR of bits 12:2
    * - 12:2
-     - fail bit of each macro, in the order of the memory table
+     - fail bit of each macro, in the order of the table below
    * - 27:13
-     - core cycles that the run took, saturating at 32,767
+     - ``cycles``, core cycles from the first March operation through the check of the last read, 2,561 for a complete run, saturating at 32,767
 
-MBIST runs March C- on all 11 macros at once, one operation a core cycle:
-write 0 up, read 0 and write 1 up, read 1 and write 0 up, read 0 and write 1
-down, read 1 and write 0 down, read 0 up. Words are all zeros or all ones. A
-run starts when the core sees ``start`` rise, after its own reset. It ends
-within 2,600 core cycles. From the start until the next core reset,
-``cmd_ready``, ``hdr_ready``, ``desc_valid`` and ``cpl_valid`` are low, nothing
-is admitted, and ring accesses to core registers are answered with an error,
-because the macros no longer hold task state. The fail bits are set at least
-one core cycle before ``done``, and the TAP reads ``done`` and the fail bits
-through synchronizers, so a read that sees ``done`` also sees every fail bit.
+A macro has passed when ``done`` is 1 and its fail bit is 0. A complete run
+with no fault reads 0x1402001 (``cycles`` 2,561, ``done`` 1).
 
 .. list-table:: Memory order in MBIST_STATUS
    :header-rows: 1
 
    * - Bit
      - Memory
+     - Instances
+     - Macro
    * - 2, 3
      - pipeline 0 task state, low and high word
+     - ``u_st0_lo``, ``u_st0_hi``
+     - ``fakeregfile_128x64``
    * - 4, 5
      - pipeline 1 task state, low and high word
+     - ``u_st1_lo``, ``u_st1_hi``
+     - ``fakeregfile_128x64``
    * - 6, 7
      - pipeline 0 bitmap, bits 63:0 and 127:64
+     - ``u_bm0_lo``, ``u_bm0_hi``
+     - ``fakeregfile_64x64``
    * - 8, 9
      - pipeline 1 bitmap, bits 63:0 and 127:64
+     - ``u_bm1_lo``, ``u_bm1_hi``
+     - ``fakeregfile_64x64``
    * - 10, 11
      - pending R2T table, low and high word
+     - ``u_rt_lo``, ``u_rt_hi``
+     - ``fakeregfile_64x64``
    * - 12
      - completion ring
+     - ``u_cring``
+     - ``fakeram_256x64``
+
+Memory BIST
+~~~~~~~~~~~
+
+MBIST runs March C- on all 11 macros at once, one operation a core cycle:
+write 0 up, read 0 and write 1 up, read 1 and write 0 up, read 0 and write 1
+down, read 1 and write 0 down, read 0 up. Words are all zeros or all ones.
+The sequencer steps through 256 addresses, the depth of the completion ring.
+A macro of 128 or 64 words takes no operation at addresses beyond its depth,
+so it sees its own complete March C- within the same run. Every read is
+compared over all 64 bits in the following cycle, and a wrong word sets the
+macro's fail bit, which stays set until the next core reset.
+
+The run takes 10 operations for each of the 256 addresses (1, 2, 2, 2, 2 and
+1 for the six elements), 2,560 cycles, and one more cycle to check the last
+read, so ``cycles`` reads 2,561. ``done`` rises one cycle later.
+
+A run starts when the core sees ``start`` rise after its own reset. A
+``start`` that is already 1 when the core reset ends is not taken as a rise.
+From the start until the next core reset the block is locked:
+``cmd_ready``, ``hdr_ready``, ``desc_valid`` and ``cpl_valid`` are low,
+nothing is admitted, and ring accesses to core registers are answered with an
+error, because the macros no longer hold task state. There is one run per
+core reset. A second rise of ``start`` during or after a run has no effect,
+and neither ``start`` falling nor a TAP reset stops a run. The fail bits are
+set at least one core cycle before ``done``. The TAP passes ``done`` through
+a synchronizer and shows the fail bits and ``cycles`` only once it sees
+``done``, so a read that sees ``done`` also sees the final figures.
+
+The sequence below gives ``tck`` edges at 25 MHz and ``core_clk`` edges at
+900 MHz. Core edges are counted from the first rising edge of ``core_clk``
+that samples ``start`` high (edge 1), which comes within two core cycles of
+the rise of ``start``.
+
+#. Release the core reset and reset the TAP, with ``start`` at 0.
+#. From Run-Test/Idle, load MBIST_CTRL (0x8) into the instruction register
+   in 10 ``tck`` cycles: ``tms`` 1, 1, 0, 0, then four cycles of Shift-IR
+   with ``tdi`` 0, 0, 0, 1 and ``tms`` 1 on the last, then ``tms`` 1, 0.
+#. Scan a 1 into MBIST_CTRL in 6 ``tck`` cycles: ``tms`` 1, 0, 0, 1, 1, 0,
+   with ``tdi`` 1 on the fourth. ``start`` rises at the sixth rising edge,
+   which leaves Update-DR.
+#. The core's two-flop synchronizer passes ``start`` at core edge 2. At edge
+   3 the lock is set, the macros move to the BIST inputs and the run
+   begins. Core registers answer ring accesses with an error from edge 3.
+   The last transfer on a core stream can happen at edge 4, after which the
+   four stream signals above are low. The ring node refuses accesses from
+   the second or third ``ring_clk`` edge after the lock, through its own
+   synchronizer.
+#. The March takes the 2,560 cycles from edge 3 to edge 2,563. The last
+   read is checked at edge 2,564, when ``cycles`` stops at 2,561, and
+   ``done`` rises at edge 2,565. ``done`` therefore comes at most 2,566 core cycles
+   (2.85 us) after ``start`` rises.
+#. The TAP's two-flop synchronizer on ``tck`` passes ``done`` within four
+   ``tck`` cycles. A Capture-DR of MBIST_STATUS at least 76 rising ``tck``
+   edges after the edge that set ``start`` therefore sees ``done``. For
+   example, stay at least 64 cycles in Run-Test/Idle, then load
+   MBIST_STATUS (0x9) in 10 cycles as in step 2, and scan it in 33 cycles:
+   ``tms`` 1, 0, 0, 28 cycles of Shift-DR with ``tms`` 1 on the last, then
+   1, 0. Capture-DR falls on the third of these edges and ``done`` is the
+   first bit out. With other clock periods, wait 2,566 core cycles and 4
+   ``tck`` cycles between the rise of ``start`` and Capture-DR.
+#. If ``done`` reads 0, the word is all zeros. Scan MBIST_STATUS again
+   without reloading the instruction.
+#. Scan a 0 into MBIST_CTRL, then assert ``core_rst_n`` for its minimum
+   length to leave MBIST. Counting the edges of ``core_clk`` from the first
+   one that samples ``core_rst_n`` low, the lock, ``done``, the fail bits
+   and ``cycles`` clear at edge 4, and the macros return to the core.
+   MBIST_STATUS reads all zeros again once the TAP's synchronizer has passed
+   the cleared ``done``.
 
 Resets
 ------

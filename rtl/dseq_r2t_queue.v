@@ -215,10 +215,6 @@ module dseq_r2t_queue (
         || (end0_late && read_tag == end0_tag_late)
         || (end1_late && read_tag == end1_tag_late);
 
-    assign range_valid = (read_pending && !read_killed && !landing_killed) || bypass0 || bypass1;
-    assign range_entry = read_pending ? rt_rdata : (bypass1 ? p1_range : p0_range);
-    assign range_pending = read_pending;
-
     assign q0_push = p0_r2t_valid && !bypass0;
     assign q1_push = p1_r2t_valid && !bypass1;
 
@@ -228,11 +224,22 @@ module dseq_r2t_queue (
     wire q0_ready = q0_valid && !q0_dead;
     wire q1_ready = q1_valid && !q1_dead;
     wire from1 = q1_ready && (!q0_ready || write_turn);
-    wire write0 = q0_ready && !from1 && !q0_killed && !table_full;
-    wire write1 = from1 && !q1_killed && !table_full;
 
-    assign q0_pop = write0 || (q0_valid && q0_dead) || (q0_ready && !from1 && q0_killed);
-    assign q1_pop = write1 || (q1_valid && q1_dead) || (from1 && q1_killed);
+    // a queue head skips the table when the table is empty and no read is
+    // in flight, to save the write and read cycles on short ranges
+    wire head_ok = seg_want && !read_pending && table_empty;
+    wire head0 = head_ok && q0_ready && !from1 && !q0_killed;
+    wire head1 = head_ok && from1 && !q1_killed;
+
+    wire write0 = q0_ready && !from1 && !q0_killed && !table_full && !head_ok;
+    wire write1 = from1 && !q1_killed && !table_full && !head_ok;
+
+    assign q0_pop = write0 || head0 || (q0_valid && q0_dead) || (q0_ready && !from1 && q0_killed);
+    assign q1_pop = write1 || head1 || (q1_valid && q1_dead) || (from1 && q1_killed);
+
+    assign range_valid = (read_pending && !read_killed && !landing_killed) || head0 || head1 || bypass0 || bypass1;
+    assign range_entry = read_pending ? rt_rdata : head0 ? q0_data : head1 ? q1_data : bypass1 ? p1_range : p0_range;
+    assign range_pending = read_pending;
 
     assign rt_wen = write0 || write1;
     assign rt_waddr = tail[5:0];
@@ -263,9 +270,9 @@ module dseq_r2t_queue (
             end
             head <= head_next;
             read_pending <= read_issue;
-            if (write0) begin
+            if (write0 || head0) begin
                 write_turn <= 1'b1;
-            end else if (write1) begin
+            end else if (write1 || head1) begin
                 write_turn <= 1'b0;
             end
             p0_r2t_pop <= q0_pop || bypass0;

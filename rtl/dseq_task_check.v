@@ -12,8 +12,7 @@ module dseq_task_check (
   input [19:0] max_burst,
   output itth_match,
   output datain_ok,
-  output r2t_ok,
-  output [6:0] r2t_last
+  output r2t_ok
 );
 
   wire length_zero = length == 24'd0;
@@ -31,6 +30,5 @@ module dseq_task_check (
   wire [23:0] t_span = length_m1 >> tlog;
 
   assign r2t_ok = ~length_zero & within_edtl & (length <= {4'd0, max_burst}) & (t_span[23:7] == 17'd0);
-  assign r2t_last = t_span[6:0];
 
 endmodule

@@ -71,18 +71,14 @@ module dseq_task_pipe (
   reg e2_read_itth;
   reg e2_read_datain;
   reg e2_read_r2t;
-  reg [6:0] e2_read_last;
   reg [4:0] e2_open_tlog;
   reg e2_open_itth;
   reg e2_open_datain;
   reg e2_open_r2t;
-  reg [6:0] e2_open_last;
   reg e2_read_in_burst;
   reg [6:0] e2_read_first_pdu;
-  reg [6:0] e2_read_last_pdu;
   reg e2_ahead_in_burst;
   reg [6:0] e2_ahead_first_pdu;
-  reg [6:0] e2_ahead_last_pdu;
   reg [7:0] e2_next_rel;
   reg fwd1;
   reg fwd2;
@@ -252,7 +248,6 @@ module dseq_task_pipe (
   wire [23:0] d1_length = d1[115:92];
   wire [23:0] d1_length_m1 = d1_length - 24'd1;
   wire [24:0] d1_offset_end = {1'b0, d1_offset} + {1'b0, d1_length};
-  wire [24:0] d1_offset_last = {1'b0, d1_offset} + {1'b0, d1_length_m1};
 
   // e1: ranges for both possible task states
   // The command one ahead may open the task in this cycle, so each range is checked against the
@@ -260,11 +255,9 @@ module dseq_task_pipe (
   wire read_itth;
   wire read_datain;
   wire read_r2t;
-  wire [6:0] read_last;
   wire open_itth;
   wire open_datain;
   wire open_r2t;
-  wire [6:0] open_last;
 
   dseq_task_check read_check (
     .event_itth(d1_itth),
@@ -280,8 +273,7 @@ module dseq_task_pipe (
     .max_burst(task_cfg[29:10]),
     .itth_match(read_itth),
     .datain_ok(read_datain),
-    .r2t_ok(read_r2t),
-    .r2t_last(read_last)
+    .r2t_ok(read_r2t)
   );
 
   dseq_task_check open_check (
@@ -298,42 +290,35 @@ module dseq_task_pipe (
     .max_burst(e2_cmd_cfg[29:10]),
     .itth_match(open_itth),
     .datain_ok(open_datain),
-    .r2t_ok(open_r2t),
-    .r2t_last(open_last)
+    .r2t_ok(open_r2t)
   );
 
   // e1: recovery R2T for both possible bursts
   wire read_in_burst;
   wire [6:0] read_first_pdu;
-  wire [6:0] read_last_pdu;
   wire ahead_in_burst;
   wire [6:0] ahead_first_pdu;
-  wire [6:0] ahead_last_pdu;
 
   dseq_recovery_check read_burst (
     .offset(d1_offset),
     .length(d1_length),
     .offset_end(d1_offset_end),
-    .offset_last(d1_offset_last),
     .burst_offset(f_ws[WS_BOFF +: 24]),
     .burst_length(f_ws[WS_BLEN +: 20]),
     .tlog(task_cfg[4:0]),
     .in_burst(read_in_burst),
-    .first_pdu(read_first_pdu),
-    .last_pdu(read_last_pdu)
+    .first_pdu(read_first_pdu)
   );
 
   dseq_recovery_check ahead_burst (
     .offset(d1_offset),
     .length(d1_length),
     .offset_end(d1_offset_end),
-    .offset_last(d1_offset_last),
     .burst_offset(e2_ev[91:68]),
     .burst_length(e2_ev[111:92]),
     .tlog(task_cfg[4:0]),
     .in_burst(ahead_in_burst),
-    .first_pdu(ahead_first_pdu),
-    .last_pdu(ahead_last_pdu)
+    .first_pdu(ahead_first_pdu)
   );
 
   always @(posedge clk) begin
@@ -352,18 +337,14 @@ module dseq_task_pipe (
     e2_read_itth <= read_itth;
     e2_read_datain <= read_datain;
     e2_read_r2t <= read_r2t;
-    e2_read_last <= read_last;
     e2_open_tlog <= e2_cmd_cfg[4:0];
     e2_open_itth <= open_itth;
     e2_open_datain <= open_datain;
     e2_open_r2t <= open_r2t;
-    e2_open_last <= open_last;
     e2_read_in_burst <= read_in_burst;
     e2_read_first_pdu <= read_first_pdu;
-    e2_read_last_pdu <= read_last_pdu;
     e2_ahead_in_burst <= ahead_in_burst;
     e2_ahead_first_pdu <= ahead_first_pdu;
-    e2_ahead_last_pdu <= ahead_last_pdu;
   end
 
   // e2: forwarding select
@@ -375,11 +356,9 @@ module dseq_task_pipe (
   wire itth_match = use_open ? e2_open_itth : e2_read_itth;
   wire datain_ok = use_open ? e2_open_datain : e2_read_datain;
   wire r2t_ok = use_open ? e2_open_r2t : e2_read_r2t;
-  wire [6:0] r2t_last = use_open ? e2_open_last : e2_read_last;
   wire [4:0] tlog = use_open ? e2_open_tlog : e2_read_tlog;
   wire rec_in_burst = use_ahead ? e2_ahead_in_burst : e2_read_in_burst;
   wire [6:0] rec_first = use_ahead ? e2_ahead_first_pdu : e2_read_first_pdu;
-  wire [6:0] rec_last = use_ahead ? e2_ahead_last_pdu : e2_read_last_pdu;
 
   // a held Response keeps next as an offset above exp_datasn in the macro
   wire [15:0] e2_next = e2_ws[WS_NEXT +: 16] + {8'd0, e2_next_rel};
@@ -498,18 +477,6 @@ module dseq_task_pipe (
   wire [15:0] adv_base = {base_page, adv_first};
   wire [127:0] dsn_bit = {127'd0, 1'b1} << h_dsn[6:0];
 
-  // R2T bitmap masks
-  reg [127:0] burst_mask;
-  reg [127:0] rec_mask;
-  integer b;
-
-  always @* begin
-    for (b = 0; b < 128; b = b + 1) begin
-      burst_mask[b] = b <= r2t_last;
-      rec_mask[b] = (b >= rec_first) & (b <= rec_last);
-    end
-  end
-
   // e2: commands
   wire is_abort = is_cmd & (c_op == OP_ABORT);
   wire cmd_new = is_cmd & ~is_abort;
@@ -558,7 +525,7 @@ module dseq_task_pipe (
   wire [15:0] n_snack_beg = is_resp ? s_base : s_next;
   wire [15:0] n_snack_run = is_resp ? base_gap : next_gap;
   wire n_st_we = cmd_open | r2t_new | din_take | resp_hold;
-  wire n_bm_we = (cmd_open & c_data) | r2t_new | r2t_rec | din_take;
+  wire n_bm_we = (cmd_open & c_data) | din_take;
 
   wire [7:0] n_count;
 
@@ -630,10 +597,6 @@ module dseq_task_pipe (
   always @* begin
     if (cmd_open)
       n_bm = 128'd0;
-    else if (r2t_new)
-      n_bm = burst_mask;
-    else if (r2t_rec)
-      n_bm = s_bm & ~rec_mask;
     else if (din_advance)
       n_bm = adv_bm;
     else if (din_take)

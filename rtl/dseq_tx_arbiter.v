@@ -92,17 +92,20 @@ module dseq_tx_arbiter (
     reg hold_valid;
     reg [127:0] hold_data;
     reg snack_turn;
+    reg seg_turn;
 
     wire feed_ready = !hold_valid && !mbist_lock;
 
-    // SNACKs first, taking turns between the pipes
+    // SNACKs first, taking turns between the pipes; a descriptor that waited
+    // behind a SNACK goes next, so that neither side can starve the other
     // the selects use registered state only, so a word whose task ends in
     // this cycle is taken and then dropped
     wire s0_ready = s0_valid && !s0_dead;
     wire s1_ready = s1_valid && !s1_dead;
-    wire take0 = feed_ready && s0_ready && (!s1_ready || !snack_turn);
-    wire take1 = feed_ready && s1_ready && !take0;
-    assign seg_desc_ready = feed_ready && !s0_ready && !s1_ready;
+    wire seg_first = seg_turn && seg_desc_valid;
+    wire take0 = feed_ready && s0_ready && !seg_first && (!s1_ready || !snack_turn);
+    wire take1 = feed_ready && s1_ready && !seg_first && !take0;
+    assign seg_desc_ready = feed_ready && (seg_first || (!s0_ready && !s1_ready));
     wire take_seg = seg_desc_valid && seg_desc_ready;
 
     assign s0_pop = take0 || (s0_valid && s0_dead);
@@ -149,6 +152,7 @@ module dseq_tx_arbiter (
     always @(posedge clk) begin
         if (rst) begin
             snack_turn <= 1'b0;
+            seg_turn <= 1'b0;
             p0_snack_pop <= 1'b0;
             p1_snack_pop <= 1'b0;
         end else begin
@@ -156,6 +160,11 @@ module dseq_tx_arbiter (
                 snack_turn <= 1'b1;
             end else if (take1) begin
                 snack_turn <= 1'b0;
+            end
+            if (take0 || take1) begin
+                seg_turn <= seg_desc_valid;
+            end else if (take_seg) begin
+                seg_turn <= 1'b0;
             end
             p0_snack_pop <= s0_pop;
             p1_snack_pop <= s1_pop;

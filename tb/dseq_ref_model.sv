@@ -707,15 +707,21 @@ package dseq_ref_model;
         return 0;
       end
 
+      // Ranges of one task leave in the order of their R2Ts. A range of an
+      // ended task may have been dropped, and a later one may then pass it.
       foreach (ranges[i])
-        if (ranges[i].itt == itt && ranges[i].next_word() == w) begin
-          if (ranges[i].index == 0 && !ranges[i].optional)
-            note_latency(ranges[i].hdr_cycle, cycle);
-          ranges[i].index++;
-          if (ranges[i].index == ranges[i].count)
-            ranges.delete(i);
-          descriptors_seen++;
-          return 1;
+        if (ranges[i].itt == itt) begin
+          if (ranges[i].next_word() == w) begin
+            if (ranges[i].index == 0 && !ranges[i].optional)
+              note_latency(ranges[i].hdr_cycle, cycle);
+            ranges[i].index++;
+            if (ranges[i].index == ranges[i].count)
+              ranges.delete(i);
+            descriptors_seen++;
+            return 1;
+          end
+          if (!ranges[i].optional)
+            break;
         end
       fail($sformatf("cycle %0d: unexpected Data-Out descriptor\n    actual: %s%s", cycle, desc_text(w),
                      pending_text(itt)));
@@ -755,6 +761,15 @@ package dseq_ref_model;
       for (int i = snacks.size() - 1; i >= 0; i--)
         if (snacks[i].itt == itt)
           snacks.delete(i);
+    endfunction
+
+    // header cycle of the oldest SNACK of one pipeline still to leave, or -1
+    function longint oldest_snack(bit pipe);
+      longint oldest = -1;
+      foreach (snacks[i])
+        if (snacks[i].itt[0] == pipe && !snacks[i].optional && (oldest < 0 || snacks[i].hdr_cycle < oldest))
+          oldest = snacks[i].hdr_cycle;
+      return oldest;
     endfunction
 
     // Data-Out work that must come, from R2Ts older than the latency bound

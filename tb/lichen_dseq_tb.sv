@@ -178,6 +178,17 @@ module lichen_dseq_tb;
   bit log_outputs = 1'b0;
   bit trace = 1'b0;
 
+  // transmit stream log of directed cases
+  bit log_desc = 1'b0;
+  bit [127:0] desc_log[$];
+  longint desc_log_cycle[$];
+  longint desc_log_p0_oldest[$];
+  int desc_low_cycles = 0;
+
+  // desc_ready is taken low after this many Data-Outs of stall_itt
+  bit [31:0] stall_itt = '0;
+  int stall_after = 0;
+
   function automatic bit xfer_ok();
     return checking && !expect_locked;
   endfunction
@@ -290,6 +301,20 @@ module lichen_dseq_tb;
         model.command(cmd_data, cycle);
         gen.command_sent(cmd_data, cycle);
         last_cmd_fire = cycle;
+      end
+      if (log_desc) begin
+        if (desc_ready !== 1'b1)
+          desc_low_cycles = desc_low_cycles + 1;
+        if (desc_x) begin
+          desc_log.push_back(desc_data);
+          desc_log_cycle.push_back(cycle);
+          desc_log_p0_oldest.push_back(model.oldest_snack(0));
+        end
+      end
+      if (desc_x && stall_after > 0 && !desc_data[0] && desc_data[34:3] == stall_itt) begin
+        stall_after = stall_after - 1;
+        if (stall_after == 0)
+          desc_hold_low = 1'b1;
       end
       if (desc_x) begin
         void'(model.descriptor(desc_data, cycle));
@@ -887,6 +912,22 @@ module lichen_dseq_tb;
     end
   endtask
 
+  task automatic desc_log_start();
+    desc_log.delete();
+    desc_log_cycle.delete();
+    desc_log_p0_oldest.delete();
+    desc_low_cycles = 0;
+    hdr_log.delete();
+    hdr_log_cycle.delete();
+    log_desc = 1'b1;
+    log_headers = 1'b1;
+  endtask
+
+  task automatic desc_log_stop();
+    log_desc = 1'b0;
+    log_headers = 1'b0;
+  endtask
+
   task automatic expect_snacks(input int n);
     if (snack_log.size() != n)
       fail($sformatf("cycle %0d: %0d SNACKs seen, %0d expected", cycle, snack_log.size(), n));
@@ -1302,7 +1343,110 @@ module lichen_dseq_tb;
     end
     snack_log.delete();
 
+    snack_pressure();
     check_registers();
+  endtask
+
+  // Pipeline 0 offers a SNACK in nearly every cycle, from a read whose Data-Ins each leave a
+  // gap, while a write range of pipeline 1 is cut and a pipeline 1 read loses four PDUs.
+  task automatic snack_pressure();
+    localparam int RANGE_PDUS = 48;
+    task_id_t flood;
+    task_id_t probe;
+    task_id_t burst;
+    longint probe_hdr[$];
+    longint last_probe_out = 0;
+    longint first_out = -1;
+    longint last_out = -1;
+    int range_sent = 0;
+    int between = 0;
+    int gaps_with_snack = 0;
+    string latencies = "";
+
+    start_task(flood, 8'd120, OP_READ, 128 * 512);
+    start_task(probe, 8'd121, OP_READ, 16 * 512);
+    start_task(burst, 8'd123, OP_WRITE, RANGE_PDUS * 512);
+    wait_sent();
+    wait_gap();
+    desc_log_start();
+    send_hdr(make_r2t(itt_of(burst), 32'h5A00, 0, 24'(RANGE_PDUS * 512), 1'b0));
+    for (int k = 0; k < 64; k++) begin
+      send_hdr(data_in(flood, 2 * k + 1, 512));
+      if (k % 12 == 4 && k < 48)
+        send_hdr(data_in(probe, 2 * (k / 12) + 1, 512));
+    end
+    wait_quiet();
+    desc_log_stop();
+    if (desc_low_cycles != 0)
+      fail($sformatf("SNACK pressure: desc_ready was low in %0d cycles, so the case was not run", desc_low_cycles));
+    for (int i = 0; i < hdr_log.size(); i++)
+      if (hdr_log[i][11:4] == probe.tag)
+        probe_hdr.push_back(hdr_log_cycle[i]);
+
+    // at most one SNACK between two Data-Outs of the range, and the range within 2n - 1 cycles
+    for (int i = 0; i < desc_log.size(); i++) begin
+      if (desc_log[i][0]) begin
+        if (range_sent > 0 && range_sent < RANGE_PDUS)
+          between++;
+        continue;
+      end
+      if (desc_log[i][34:3] != itt_of(burst))
+        continue;
+      if (between > 1)
+        fail($sformatf("cycle %0d: %0d SNACKs left between Data-Outs %0d and %0d of one range", desc_log_cycle[i],
+                       between, range_sent - 1, range_sent));
+      if (range_sent > 0 && between > 0)
+        gaps_with_snack++;
+      if (first_out < 0)
+        first_out = desc_log_cycle[i];
+      last_out = desc_log_cycle[i];
+      between = 0;
+      range_sent++;
+    end
+    if (range_sent != RANGE_PDUS)
+      fail($sformatf("SNACK pressure: %0d Data-Outs of the range left, expected %0d", range_sent, RANGE_PDUS));
+    else if (last_out - first_out + 1 > 2 * RANGE_PDUS - 1)
+      fail($sformatf("cycle %0d: a range of %0d PDUs took %0d cycles from its first Data-Out to its last, above %0d",
+                     last_out, RANGE_PDUS, last_out - first_out + 1, 2 * RANGE_PDUS - 1));
+    if (gaps_with_snack < RANGE_PDUS / 2)
+      fail($sformatf("SNACK pressure: only %0d Data-Outs of the range followed a SNACK, so the case was not run",
+                     gaps_with_snack));
+
+    // each pipeline 1 SNACK within 13 cycles of its Data-In, while pipeline 0 has one waiting
+    if (probe_hdr.size() != 4)
+      fail($sformatf("SNACK pressure: %0d pipeline 1 Data-Ins logged, expected 4", probe_hdr.size()));
+    for (int n = 0; n < probe_hdr.size(); n++) begin
+      int found = -1;
+      for (int i = 0; i < desc_log.size(); i++)
+        if (desc_log[i][0] && desc_log[i][34:3] == itt_of(probe) && desc_log[i][82:67] == 16'(2 * n))
+          found = i;
+      if (found < 0) begin
+        fail($sformatf("SNACK pressure: no SNACK for DataSN %0d of tag %0d", 2 * n, probe.tag));
+        continue;
+      end
+      // an earlier SNACK of the pipeline still queued lifts the bound
+      if (n > 0 && last_probe_out > probe_hdr[n]) begin
+        last_probe_out = desc_log_cycle[found];
+        continue;
+      end
+      last_probe_out = desc_log_cycle[found];
+      latencies = {latencies, $sformatf(" %0d", desc_log_cycle[found] - probe_hdr[n])};
+      if (desc_log_cycle[found] - probe_hdr[n] > 13)
+        fail($sformatf("cycle %0d: SNACK of tag %0d left %0d cycles after its Data-In, above 13", desc_log_cycle[found],
+                       probe.tag, desc_log_cycle[found] - probe_hdr[n]));
+      else if (desc_log_p0_oldest[found] < 0 || desc_log_p0_oldest[found] >= probe_hdr[n])
+        fail($sformatf("cycle %0d: no SNACK of pipeline 0 from an earlier header was waiting when tag %0d's SNACK left, so the case was not run",
+                       desc_log_cycle[found], probe.tag));
+    end
+
+    $display("SNACK pressure: %0d Data-Outs in %0d cycles, %0d after a SNACK; pipeline 1 SNACKs after%s cycles",
+             range_sent, last_out - first_out + 1, gaps_with_snack, latencies);
+
+    send_hdr(resp(flood, 0));
+    send_hdr(resp(probe, 0));
+    send_hdr(resp(burst));
+    wait_quiet();
+    snack_log.delete();
   endtask
 
   // writes: bursts, recovery R2Ts, a full R2T table and a session write under way
@@ -1457,6 +1601,28 @@ module lichen_dseq_tb;
       wait_quiet();
     end
 
+    // A recovery R2T for PDUs 2 to 6 arrives while PDUs 4 to 7 of its burst wait behind a low
+    // desc_ready. Nothing is trimmed, so PDUs 4 to 6 are sent twice.
+    start_task(w, 8'd58, OP_WRITE, 8 * 512);
+    wait_sent();
+    wait_gap();
+    desc_log_start();
+    stall_itt = itt_of(w);
+    stall_after = 4;
+    send_hdr(make_r2t(itt_of(w), 32'h5800, 0, 8 * 512, 1'b0));
+    wait_sent();
+    cycles(20);
+    send_hdr(make_r2t(itt_of(w), 32'h5801, 2 * 512, 5 * 512, 1'b1));
+    wait_sent();
+    cycles(20);
+    desc_hold_low = 1'b0;
+    wait_quiet();
+    desc_log_stop();
+    stall_after = 0;
+    expect_recovery_overlap(w, hdr_log_cycle.size() == 2 ? hdr_log_cycle[1] : 0);
+    send_hdr(resp(w));
+    wait_quiet();
+
     // a full R2T table: 110 ranges wait behind a stalled transmit stream
     desc_hold_low = 1'b1;
     for (int i = 0; i < 110; i++) begin
@@ -1484,6 +1650,41 @@ module lichen_dseq_tb;
     wait_quiet();
 
     check_registers();
+  endtask
+
+  // the order of the recovery overlap case, from the transmit stream log
+  task automatic expect_recovery_overlap(input task_id_t w, input longint recovery_cycle);
+    bit [127:0] expected[$];
+    int sent = 0;
+    int early = 0;
+    int fifth = 0;
+
+    for (int k = 0; k < 8; k++)
+      expected.push_back(make_data_out(itt_of(w), 32'h5800, 16'(k), 24'(k * 512), 21'd512, k == 7, 1'b0));
+    for (int k = 2; k < 7; k++)
+      expected.push_back(make_data_out(itt_of(w), 32'h5801, 16'(k), 24'(k * 512), 21'd512, k == 6, 1'b1));
+
+    for (int i = 0; i < desc_log.size(); i++) begin
+      if (desc_log[i][0] || desc_log[i][34:3] != itt_of(w))
+        continue;
+      if (desc_log_cycle[i] <= recovery_cycle)
+        early++;
+      if (desc_log[i][82:67] == 16'd5)
+        fifth++;
+      if (sent >= expected.size())
+        fail($sformatf("recovery overlap: Data-Out %0d beyond the 13 expected: %s", sent, desc_text(desc_log[i])));
+      else if (desc_log[i] != expected[sent])
+        fail($sformatf("recovery overlap: Data-Out %0d out of order\n    expected: %s\n    actual:   %s", sent,
+                       desc_text(expected[sent]), desc_text(desc_log[i])));
+      sent++;
+    end
+    if (recovery_cycle == 0 || early != 4)
+      fail($sformatf("recovery overlap: %0d Data-Outs left before the recovery R2T, not 4, so the case was not run",
+                     early));
+    if (sent != expected.size())
+      fail($sformatf("recovery overlap: %0d Data-Outs left, expected %0d", sent, expected.size()));
+    if (fifth != 2)
+      fail($sformatf("recovery overlap: PDU 5 sent %0d times, expected twice", fifth));
   endtask
 
   // ABORT with queued work, and a tag reused at once (DR-5)
