@@ -72,14 +72,23 @@ BENCH_FILES = tb/models/dseq_sram_fault_pkg.sv tb/models/asap7_cells.sv \
 	tb/models/fakeregfile_128x64.sv tb/models/fakeregfile_64x64.sv tb/models/fakeram_256x64.sv \
 	$(filter-out tb/lichen_dseq_tb.sv,$(wildcard tb/*.sv)) tb/lichen_dseq_tb.sv
 
+# the simulator exits 0 on a run that prints BENCH FAIL, so the verdict is read from the log
+SIM_DIR ?= build/sim
+SIM_VERDICT = grep -q '^BENCH PASS' $(SIM_DIR)/$@.log && ! grep -q 'BENCH FAIL' $(SIM_DIR)/$@.log
+
 sim:
-	$(POPPY) sim -I rtl -I tb $(BENCH_FILES) $(filter %.v,$(RTL_FILES)) --top lichen_dseq_tb --seed $(SIM_SEED) +test=$(SIM_TEST)
+	mkdir -p $(SIM_DIR)
+	$(POPPY) sim -I rtl -I tb $(BENCH_FILES) $(filter %.v,$(RTL_FILES)) --top lichen_dseq_tb --seed $(SIM_SEED) \
+		+test=$(SIM_TEST) > $(SIM_DIR)/$@.log 2>&1; status=$$?; tail -20 $(SIM_DIR)/$@.log; \
+		[ $$status -eq 0 ] && $(SIM_VERDICT)
 
 # the same testbench on the synthesized netlist, with cell models made from the slow Liberty
 sim_netlist: $(SYNTH_DIR)/$(TOP).v
 	$(GATESYN) models $(foreach lib,$(SLOW_CELL_LIBS),--lib $(lib)) -o $(SYNTH_DIR)/cell_models.v
+	mkdir -p $(SIM_DIR)
 	$(POPPY) sim -nospecify -I rtl -I tb $(BENCH_FILES) $(SYNTH_DIR)/cell_models.v $(SYNTH_DIR)/$(TOP).v \
-		--top lichen_dseq_tb --seed $(SIM_SEED) +test=$(SIM_TEST)
+		--top lichen_dseq_tb --seed $(SIM_SEED) +test=$(SIM_TEST) > $(SIM_DIR)/$@.log 2>&1; status=$$?; \
+		tail -20 $(SIM_DIR)/$@.log; [ $$status -eq 0 ] && $(SIM_VERDICT)
 
 # ---- layout: floorplan to GDS ----
 
