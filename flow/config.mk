@@ -59,6 +59,8 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
+# setup is repaired to 25 ps, so that the routed block keeps margin at sign-off
+export SETUP_SLACK_MARGIN = 25
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
