@@ -114,7 +114,7 @@ Set ``scan_mode`` and ``scan_en`` to 1 and run the three clocks together at
 before the next one. A bit applied after rising edge ``k`` appears at
 ``scan_out`` after edge ``k + S``, where ``S`` is the chain's shift count in
 the table below, true or complemented as its ``scan_out`` column gives. A
-full load or unload takes 798 cycles, 7.98 us at 100 MHz, set by the longest
+full load or unload takes 794 cycles, 7.94 us at 100 MHz, set by the longest
 shift count.
 
 To capture, set ``scan_en`` to 0, give one rising edge on all three clocks,
@@ -135,25 +135,103 @@ Chains
      - Lockup latches
      - Clocks, in shift order
    * - 0
-     - 798
-     - 798
+     - 794
+     - 794
      - true
      - 13
-     - ``core_clk`` (690 flip-flops), ``ring_clk`` (108)
-   * - 1 to 14
-     - 797 each
-     - 797
+     - ``core_clk`` (686 flip-flops), ``ring_clk`` (108)
+   * - 1
+     - 794
+     - 794
+     - true
+     - 11
+     - ``core_clk``
+   * - 2
+     - 793
+     - 793
      - inverted
-     - 11, 13, 13, 15, 8, 6, 7, 3, 3, 5, 1, 7, 1, 0
+     - 13
+     - ``core_clk``
+   * - 3
+     - 794
+     - 794
+     - true
+     - 13
+     - ``core_clk``
+   * - 4
+     - 794
+     - 794
+     - true
+     - 14
+     - ``core_clk``
+   * - 5
+     - 793
+     - 793
+     - inverted
+     - 9
+     - ``core_clk``
+   * - 6
+     - 794
+     - 794
+     - true
+     - 6
+     - ``core_clk``
+   * - 7
+     - 793
+     - 793
+     - inverted
+     - 6
+     - ``core_clk``
+   * - 8
+     - 794
+     - 794
+     - true
+     - 4
+     - ``core_clk``
+   * - 9
+     - 794
+     - 794
+     - true
+     - 3
+     - ``core_clk``
+   * - 10
+     - 793
+     - 793
+     - inverted
+     - 5
+     - ``core_clk``
+   * - 11
+     - 794
+     - 794
+     - true
+     - 2
+     - ``core_clk``
+   * - 12
+     - 794
+     - 794
+     - true
+     - 6
+     - ``core_clk``
+   * - 13
+     - 793
+     - 793
+     - inverted
+     - 1
+     - ``core_clk``
+   * - 14
+     - 794
+     - 794
+     - true
+     - 0
      - ``core_clk``
    * - 15
-     - 797
-     - 796
+     - 793
+     - 792
      - inverted
      - 2
-     - ``tck`` (50 flip-flops, the TAP segment first), ``core_clk`` (747)
+     - ``tck`` (50 flip-flops, the TAP segment first), ``core_clk`` (743)
 
-The chains hold 12,753 flip-flops: 12,741 scan flip-flops and the 12 of the
+The chains hold 12,698 flip-flops: 12,686 scan flip-flops and the 12 of the
 TAP segment. Their lengths differ by one flip-flop, inside the 2% that the
 specification allows. Of the 108 lockup latches, 106 sit where a chain passes
 from one clock-gate branch to another on the same clock, one between
@@ -195,7 +273,7 @@ joins them into a fixed segment from ``scan_in[15]``:
 
 The stitched part of chain 15 goes on from ``start``. Because ``tdo_q`` takes
 its bit on the falling edge that follows the change on ``scan_in[15]``, it
-adds no shift cycle, and chain 15 shifts in 796 cycles for its 797
+adds no shift cycle, and chain 15 shifts in 792 cycles for its 793
 flip-flops.
 
 Chain description
@@ -234,7 +312,7 @@ Results
 -------
 
 The figures above come from ``make scan_chains`` and ``make scan_sim`` on the
-final layout of run R07 (RTL commit 5bbcb52, 12,753 flip-flops, 108 lockup
+final layout of run R08 (RTL commit 8527ea8, 12,698 flip-flops, 108 lockup
 latches). The damaged copies below were made from the layout of run R04.
 
 .. list-table::
@@ -245,17 +323,17 @@ latches). The damaged copies below were made from the layout of run R04.
    * - chains traced
      - 16 of 16, every flip-flop on a chain
    * - lengths
-     - 797 to 798
+     - 793 to 794
    * - shift count
-     - as the length, and 796 on chain 15
+     - as the length, and 792 on chain 15
    * - ``scan_out`` polarity
-     - true on chain 0, inverted on the others
+     - inverted on chains 2, 5, 7, 10, 13 and 15, true on the others
    * - crossings without a lockup latch
      - none
    * - chain ending on a synchronizer first stage
      - none
    * - shift simulation
-     - pass, 862 bits on each chain, no mismatch
+     - pass, 858 bits on each chain, no mismatch
 
 Each check was also run on a damaged copy of that layout. A DEF with the scan
 input of one flip-flop of chain 7 cut off failed with chain 7 broken after
