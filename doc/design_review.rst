@@ -139,4 +139,4 @@ Bench runs are named by their plusargs.
      - The descriptor rate of the sustained workload was 99.85%. A short range that arrived while the segmenter held three cycles of work took the path through the R2T table (queue, table write, table read) and landed one cycle after the segmenter ran dry.
      - minor
      - A queue head goes straight to the segmenter when the R2T table is empty and no read is in flight, as an arriving range already could.
-     - ``test=workload`` (descriptor rate 100%, 3,368 of 3,368 cycles)
+     - ``test=workload`` (descriptor rate 100%, 3,368 of 3,368 cycles); ``test=writes`` (ranges of 1 to 3 PDUs queued behind each other, a descriptor in every cycle)

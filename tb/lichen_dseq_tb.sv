@@ -1449,11 +1449,108 @@ module lichen_dseq_tb;
     snack_log.delete();
   endtask
 
+  // One group of short write ranges. R2T i has pdus[i] PDUs of 512 bytes, goes to tags[i % size] and
+  // is followed by gaps[i % size] filler headers. Each R2T carries its own TTT to tell its
+  // descriptors apart at the port.
+  task automatic short_ranges(input string name, input task_id_t tags[$], input int pdus[$], input int gaps[$],
+                              input bit [31:0] ttt_base);
+    longint taken[$];
+    int left[$];
+    int spacing;
+    longint previous = -1;
+    longint first_out = -1;
+    longint last_out = -1;
+    int out = 0;
+    int total = 0;
+    int missed = 0;
+    int armed = 0;
+    int next = 0;
+    bit [127:0] filler;
+
+    desc_log_start();
+    for (int i = 0; i < pdus.size(); i++) begin
+      task_id_t t = tags[i % tags.size()];
+      send_hdr(make_r2t(itt_of(t), ttt_base + 32'(i), 0, 24'(pdus[i] * 512), 1'b0));
+      filler = resp(t);
+      filler[1:0] = 2'd3;
+      repeat (gaps[i % gaps.size()])
+        send_hdr(filler);
+      taken.push_back(-1);
+      left.push_back(pdus[i]);
+      total += pdus[i];
+    end
+    wait_quiet();
+    desc_log_stop();
+
+    if (desc_low_cycles != 0)
+      fail($sformatf("short ranges, %s: desc_ready was low in %0d cycles, so the case was not run", name,
+                     desc_low_cycles));
+    for (int i = 0; i < hdr_log.size(); i++)
+      if (hdr_log[i][1:0] == HDR_R2T && hdr_log[i][67:36] - ttt_base < 32'(pdus.size()))
+        taken[hdr_log[i][67:36] - ttt_base] = hdr_log_cycle[i];
+    for (int i = 0; i < pdus.size(); i++) begin
+      spacing = i > 0 ? 1 + gaps[(i - 1) % gaps.size()] : 0;
+      if (taken[i] < 0 || (i > 0 && taken[i] - previous != spacing)) begin
+        fail($sformatf("short ranges, %s: R2T %0d was not taken %0d cycles after the one before, so the case was not run",
+                       name, i, spacing));
+        break;
+      end
+      previous = taken[i];
+    end
+
+    // From the first Data-Out of the group to its last, one must leave in every cycle in which an
+    // R2T taken at least 10 cycles before, the header latency allowed, still has one to send.
+    for (int i = 0; i < desc_log.size(); i++) begin
+      if (desc_log[i][0] || desc_log[i][66:35] - ttt_base >= 32'(pdus.size()))
+        continue;
+      if (first_out < 0)
+        first_out = desc_log_cycle[i];
+      last_out = desc_log_cycle[i];
+    end
+    for (longint c = first_out; c >= 0 && c <= last_out; c++) begin
+      int waiting = -1;
+      bit sent = 1'b0;
+      for (int i = 0; i < pdus.size() && waiting < 0; i++)
+        if (left[i] > 0 && taken[i] >= 0 && c - taken[i] >= 10)
+          waiting = i;
+      while (next < desc_log.size() && desc_log_cycle[next] < c)
+        next++;
+      if (next < desc_log.size() && desc_log_cycle[next] == c && !desc_log[next][0] &&
+          desc_log[next][66:35] - ttt_base < 32'(pdus.size())) begin
+        left[desc_log[next][66:35] - ttt_base]--;
+        out++;
+        sent = 1'b1;
+      end
+      if (waiting >= 0)
+        armed++;
+      if (waiting >= 0 && !sent) begin
+        missed++;
+        if (missed == 1)
+          fail($sformatf("cycle %0d: short ranges, %s: no Data-Out left while R2T %0d, taken in cycle %0d, still had %0d of its %0d to send",
+                         c, name, waiting, taken[waiting], left[waiting], pdus[waiting]));
+      end
+    end
+    if (out != total) begin
+      fail($sformatf("short ranges, %s: %0d Data-Outs left, expected %0d", name, out, total));
+      return;
+    end
+    if (missed > 1)
+      fail($sformatf("short ranges, %s: %0d cycles without a Data-Out while work was queued", name, missed));
+    if (2 * armed < last_out - first_out + 1)
+      fail($sformatf("short ranges, %s: work was queued in only %0d of %0d cycles, so the case was not run", name,
+                     armed, last_out - first_out + 1));
+    $display("short ranges, %s: %0d R2Ts, %0d Data-Outs in %0d cycles, %0d of them with work queued, %0d to the first",
+             name, pdus.size(), out, last_out - first_out + 1, armed, first_out - taken[0]);
+  endtask
+
   // writes: bursts, recovery R2Ts, a full R2T table and a session write under way
   task automatic test_writes();
     task_id_t w;
     task_id_t x;
     task_id_t many[$];
+    task_id_t pipe0[$];
+    task_id_t pipe1[$];
+    task_id_t both[$];
     int full_taken;
 
     default_sessions();
@@ -1621,6 +1718,32 @@ module lichen_dseq_tb;
     stall_after = 0;
     expect_recovery_overlap(w, hdr_log_cycle.size() == 2 ? hdr_log_cycle[1] : 0);
     send_hdr(resp(w));
+    wait_quiet();
+
+    // short ranges queued behind each other, one descriptor a cycle
+    for (int i = 0; i < 6; i++) begin
+      start_task(w, 8'(30 + i), OP_WRITE, 4 * 512);
+      both.push_back(w);
+      if (i % 2 == 0)
+        pipe0.push_back(w);
+      else
+        pipe1.push_back(w);
+    end
+    wait_sent();
+    wait_gap();
+    short_ranges("3, 1 and 1 PDUs on pipeline 0", pipe0, '{3, 1, 1, 3, 1, 1, 3, 1, 1}, '{0}, 32'h3100);
+    short_ranges("3, 1 and 1 PDUs on pipeline 1", pipe1, '{3, 1, 1, 3, 1, 1, 3, 1, 1}, '{0}, 32'h3200);
+    short_ranges("3, 1 and 1 PDUs on both pipelines", both, '{3, 1, 1, 3, 1, 1, 3, 1, 1, 3, 1, 1}, '{0}, 32'h3300);
+
+    // After a first 3, 1 and 1 the supply drops to one PDU a cycle, so that the queue holds about
+    // two PDUs and each range is due about 10 cycles after its R2T.
+    short_ranges("3, 1 and 1 PDUs at one PDU a cycle", both, '{3, 1, 1, 3, 1, 1, 3, 1, 1, 3, 1, 1},
+                 '{0, 0, 0, 2, 0, 0, 2, 0, 0, 2, 0, 0}, 32'h3400);
+    short_ranges("mixed lengths at one PDU a cycle", both, '{3, 1, 1, 2, 1, 1, 3, 1, 2, 1, 1, 3, 1},
+                 '{0, 0, 0, 1, 0, 0, 2, 0, 1, 0, 0, 2, 0}, 32'h3500);
+    short_ranges("1-PDU ranges", both, '{3, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1}, '{0}, 32'h3600);
+    for (int i = 0; i < 6; i++)
+      send_hdr(resp(both[i]));
     wait_quiet();
 
     // a full R2T table: 110 ranges wait behind a stalled transmit stream
