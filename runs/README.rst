@@ -90,3 +90,12 @@ table give the paths, the diagnosis and the fix.
      - 0
      - 0 (deck, 50 windows)
      - 9,004 um2
+   * - R08
+     - 8527ea8
+     - full sign-off, SIGNOFF PASS, after the freeze review; own checks, four-state run, MBIST power
+     - +50.2 ps
+     - 0
+     - +12.2 ps
+     - 0
+     - 0 (deck, 50 windows)
+     - 8,758 um2
