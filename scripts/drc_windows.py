@@ -1,8 +1,8 @@
 """Windows of the die that sign-off's DRC runs covered.
 
-Each run clips the GDS to a sample of 10 um windows (window*.gds in its drc
-folder). A window is located by the centre of its clipped routing layers, and
-mapped to the grid that the die's width and height divide into.
+Each run cuts the GDS into a sample of 10 um windows (window*.gds in its drc
+folder). The die's width and height are divided into a grid of windows, and
+each file is placed on the grid cell that holds most of its small shapes.
 
 usage: $PYTHON_EXE scripts/drc_windows.py GDS COLUMNS ROWS MIN_PERCENT DRC_FOLDER...
 """
@@ -10,12 +10,11 @@ usage: $PYTHON_EXE scripts/drc_windows.py GDS COLUMNS ROWS MIN_PERCENT DRC_FOLDE
 import glob
 import math
 import os
-import statistics
 import sys
 
 import klayout.db as db
 
-CLIP_MAX_UM = 15.0
+MAX_SHAPE_UM = 2.0
 
 
 def fail(message):
@@ -23,21 +22,33 @@ def fail(message):
     sys.exit(1)
 
 
-def window_centre(path):
+def window_cell(path, step_x, step_y, columns, rows):
+    """The grid cell that holds most of the file's shapes.
+
+    A window file holds every shape that touches the window, so cells and
+    wires that cross its edge reach into the cells around it, but only the
+    window itself is filled."""
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
-    xs = []
-    ys = []
+    counts = {}
     for index in layout.layer_indexes():
-        box = top.dbbox_per_layer(index)
-        if box.empty() or box.width() > CLIP_MAX_UM or box.height() > CLIP_MAX_UM:
-            continue
-        xs.append(box.center().x)
-        ys.append(box.center().y)
-    if len(xs) < 3:
-        fail(f"{path}: no clipped layers to locate the window")
-    return statistics.median(xs), statistics.median(ys)
+        iterator = top.begin_shapes_rec(index)
+        while not iterator.at_end():
+            box = iterator.shape().dbbox().transformed(iterator.dtrans())
+            if box.width() < MAX_SHAPE_UM and box.height() < MAX_SHAPE_UM:
+                centre = box.center()
+                cell = (math.floor(centre.x / step_x), math.floor(centre.y / step_y))
+                if 0 <= cell[0] < columns and 0 <= cell[1] < rows:
+                    counts[cell] = counts.get(cell, 0) + 1
+            iterator.next()
+    if not counts:
+        fail(f"{path}: no shapes to locate the window")
+    ranked = sorted(counts.items(), key=lambda item: -item[1])
+    if len(ranked) > 1 and ranked[1][1] * 2 > ranked[0][1]:
+        fail(f"{path}: cells {ranked[0][0]} and {ranked[1][0]} hold {ranked[0][1]} and "
+             f"{ranked[1][1]} shapes, so the window is not clear")
+    return ranked[0][0]
 
 
 def main():
@@ -61,12 +72,7 @@ def main():
             fail(f"{folder}: no window GDS or no violations.txt")
         windows = set()
         for path in paths:
-            x, y = window_centre(path)
-            column = math.floor((x - die.left) / step_x)
-            row = math.floor((y - die.bottom) / step_y)
-            if not (0 <= column < columns and 0 <= row < rows):
-                fail(f"{path}: centre ({x:.2f}, {y:.2f}) um lies outside the die")
-            windows.add((column, row))
+            windows.add(window_cell(path, step_x, step_y, columns, rows))
         if len(windows) != len(paths):
             fail(f"{folder}: {len(paths)} window files map to {len(windows)} windows")
         new = windows - covered
