@@ -99,3 +99,12 @@ table give the paths, the diagnosis and the fix.
      - 0
      - 0 (deck, 50 windows)
      - 8,758 um2
+   * - R09, release 1.0
+     - 8527ea8
+     - full sign-off from a fresh clone of c01fa0c, SIGNOFF PASS; release bars SIGNOFF PASS; DRC on ten further seeds
+     - +50.2 ps
+     - 0
+     - +12.2 ps
+     - 0
+     - 0 (deck, 200 of 247 windows over eleven samples)
+     - 8,758 um2
