@@ -53,7 +53,8 @@ layout of the changed RTL closed at +12.3 ps in the flow's report, against
 Descriptor rate
 ---------------
 
-R07's workload measured 99.85% (3,369 descriptors over 3,374 counted cycles).
+Before the fix, with F-1 and F-2 already in the RTL, the workload measured
+99.85% (3,369 descriptors over 3,374 counted cycles).
 With the design's state sampled in each cycle that fed no descriptor, all 5
 lost cycles had the same cause. A short range that arrived while the
 segmenter held three cycles of work (two descriptors left of one range and a
@@ -62,7 +63,7 @@ input queue. When the segmenter asked again, the head was still being written
 into the R2T table, so the range took the table write and read and landed
 one cycle after the segmenter ran dry.
 
-.. list-table:: Cycles of the workload that sent no descriptor with work queued (R07 RTL)
+.. list-table:: Cycles of the workload that sent no descriptor with work queued (RTL before the fix)
    :header-rows: 1
 
    * - Cause
