@@ -481,7 +481,7 @@ access takes up to 16 ring cycles.
    * - 0x01
      - ``STATUS``
      - R
-     - bit 0 core out of reset, bit 1 MBIST locked, bits 16:8 active tasks of pipeline 0, bits 25:17 of pipeline 1
+     - core state, active tasks and revision, in the STATUS table below
    * - 0x10 + 2s
      - ``SESSION_s_LEN``
      - RW
@@ -494,6 +494,27 @@ access takes up to 16 ring cycles.
      - counter ``c`` of pipeline ``p``
      - RW
      - 16-bit saturating count; a write clears it
+
+.. list-table:: STATUS
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - core out of reset
+   * - 1
+     - MBIST locked
+   * - 16:8
+     - active tasks of pipeline 0
+   * - 25:17
+     - active tasks of pipeline 1
+   * - 31:28
+     - ``REVISION``, the metal revision, 2 in release 1.1
+
+The other bits of STATUS read 0. ``REVISION`` and the version field of IDCODE
+carry the same metal revision, and both change only by a metal-only ECO. The
+base layout, metal revision 1, reads IDCODE 0x1D5E0001 and 0 in bits 31:28 of
+STATUS.
 
 Counters, ``c`` from 0: ``hdr_bad``, ``hdr_idle``, ``hdr_stale``, ``hdr_range``,
 ``dup``, ``window``, ``abort_miss``, ``busy``. Session registers reset to 0
@@ -549,7 +570,7 @@ Capture-IR loads 0b0001, so the first four bits out of Shift-IR are 1, 0, 0,
      - Update-DR
    * - IDCODE
      - 32
-     - 0x1D5E0001
+     - 0x2D5E0001
      - no effect
    * - MBIST_CTRL
      - 1
@@ -572,7 +593,7 @@ Capture-IR loads 0b0001, so the first four bits out of Shift-IR are 1, 0, 0,
      - Value
    * - 31:28
      - version
-     - 0x1
+     - 0x2, the metal revision
    * - 27:12
      - part number
      - 0xD5E0

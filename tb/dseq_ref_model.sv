@@ -38,6 +38,9 @@ package dseq_ref_model;
   localparam bit [31:0] ID_VALUE = 32'h4C445351;
   localparam bit [31:0] IDCODE_VALUE = 32'h1D5E0001;
 
+  // metal revision in STATUS bits 31:28, reserved and 0 in the base layout
+  localparam bit [3:0] STATUS_REVISION = 4'h0;
+
   // word builders
 
   function automatic bit [127:0] make_command(bit [7:0] tag, bit [23:0] itt_high, bit [2:0] op,
@@ -371,7 +374,7 @@ package dseq_ref_model;
       if (a == 8'h00)
         return ID_VALUE;
       if (a == 8'h01)
-        return {6'd0, 9'(active_tasks(1)), 9'(active_tasks(0)), 6'd0, mbist_locked, 1'b1};
+        return {STATUS_REVISION, 2'd0, 9'(active_tasks(1)), 9'(active_tasks(0)), 6'd0, mbist_locked, 1'b1};
       if (a >= 8'h10 && a <= 8'h1F)
         return a[0] ? {12'd0, session_burst[a[3:1]][19:0]} :
                       {session_len[a[3:1]][31], 18'd0, session_len[a[3:1]][12:8], 3'd0, session_len[a[3:1]][4:0]};

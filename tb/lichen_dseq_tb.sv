@@ -538,6 +538,17 @@ module lichen_dseq_tb;
       fail($sformatf("ring read of 0x%h: read %h, expected %h", address, data, model.reg_read(address)));
   endtask
 
+  // revision field of STATUS alone, as the rest of the word moves with traffic
+  task automatic ring_expect_revision(input string when);
+    bit [31:0] data;
+    bit error;
+    ring_read(8'h01, data, error);
+    if (error)
+      fail($sformatf("STATUS %s answered with error", when));
+    else if (data[31:28] !== STATUS_REVISION)
+      fail($sformatf("STATUS revision %s read %h, expected %h", when, data[31:28], STATUS_REVISION));
+  endtask
+
   task automatic ring_set(input bit [7:0] address, input bit [31:0] data);
     bit error;
     ring_write(address, data, error);
@@ -2066,6 +2077,7 @@ module lichen_dseq_tb;
     enumerate(5'd7);
     ring_expect(8'h00);
     ring_expect(8'h01);
+    ring_expect_revision("after power-up");
 
     ring_write(8'h00, 32'h12345678, error);
     if (!error)
@@ -2203,6 +2215,7 @@ module lichen_dseq_tb;
     $display("ring read at once after the core reset: error %b", error);
     repeat (4) @(negedge ring_clk);
     ring_expect(8'h10);
+    ring_expect_revision("after a core reset");
     wait_sent(200);
     taken_after = last_cmd_fire - reset_release_cycle;
     $display("command taken %0d cycles after core_rst_n rose", taken_after);
@@ -2211,6 +2224,8 @@ module lichen_dseq_tb;
     tap_shift_dr(8, 64'hA5, out);
     if (out[7:0] !== 8'h4A)
       fail($sformatf("BYPASS after a core reset shifted %h out of A5, expected 4A", out[7:0]));
+    tap_instruction(4'h1);
+    tap_expect_idcode("after a core reset");
     default_sessions();
     run_traffic(400);
     stop_traffic();
@@ -2232,6 +2247,8 @@ module lichen_dseq_tb;
     end
     for (int a = 8'h10; a <= 8'h15; a++)
       ring_expect(8'(a));
+    ring_expect_revision("after a ring reset");
+    tap_expect_idcode("after a ring reset");
     cycles(200);
     stop_traffic();
 
@@ -2245,6 +2262,7 @@ module lichen_dseq_tb;
     @(posedge tck);
     tap_reset_pin();
     tap_idcode_after_trst("after a second trst_n in traffic", 1'b1);
+    ring_expect_revision("after trst_n");
     stop_traffic();
     check_registers();
 
@@ -2261,6 +2279,7 @@ module lichen_dseq_tb;
     tap_idle(1);
     tap_expect_idcode("after all three resets");
     default_sessions();
+    ring_expect_revision("after all three resets");
     run_traffic(300);
     stop_traffic();
     check_registers();
@@ -2402,7 +2421,10 @@ module lichen_dseq_tb;
     model.mbist_locked = 1'b1;
     lock_check_from = cycle;
     ring_expect(8'h00, 1'b1);
+    ring_expect(8'h01, 1'b1);
     ring_expect(8'h20, 1'b1);
+    tap_instruction(4'h1);
+    tap_expect_idcode("with MBIST locked");
 
     status = '0;
     while (!status[0] && cycle - started < 10000) begin
