@@ -81,6 +81,20 @@ build/drc/seed_%:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only drc --seed $* --out $@ > $@.log 2>&1; status=$$?; \
 		tail -4 $@.log; grep -q '^PASS  drc' $@.log && [ $$status -eq 0 ] || { rm -rf $@; exit 1; }
 
+# release 1.1: the metal revision change, a patch in eco/ applied to a copy of
+# the RTL and bench, with its own design description
+ECO_DIR = build/eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_PATCH = eco/revision2.patch
+
+.PHONY: eco_source
+
+eco_source:
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb design.json $(ECO_SRC)/
+	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
+	python3 scripts/eco_design.py design.json $(ECO_SRC) $(ECO_DIR)/design.json
+
 # every level from a clean checkout to GDS, the hand-off views, the sign-off run and the own checks
 signoff: synth final views own_checks handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

@@ -33,3 +33,6 @@ foreach port [get_ports -filter "direction == input"] {
     utl::info FLW 930 "input port $name buffered"
   }
 }
+
+# spare cells go in after the chains are stitched, so that they stay off them
+source [file join [file dirname [info script]] spare_cells.tcl]

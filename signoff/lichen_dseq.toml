@@ -1,142 +1,36 @@
-include = ["signoff/lichen_dseq.limits.toml", "signoff/lichen_dseq.bumps.toml"]
-design = "design.json"
+include = ["signoff/lichen_dseq.limits.toml", "signoff/lichen_dseq.bumps.toml", "signoff/lichen_dseq.common.toml"]
+design = "build/eco/design.json"
 
-# the run whose activity gives power: the sustained workload, or with
-# -D power_run=test=mbist -D power_from=mbist_from_ns -D power_to=mbist_to_ns -D power_mode=mbist
-# the all-macro MBIST run; the heavier of the two sets the load
-[vars]
-power_run = "test=workload"
-power_from = "workload_from_ns"
-power_to = "workload_to_ns"
-power_mode = "func"
-
-[power]
-workload = "$power_run"
-from_ns = "$power_from"
-to_ns = "$power_to"
-mode = "$power_mode"
-
+# release 1.1: metal revision 2, made by a metal-only ECO on the routed base.
+# The RTL and bench are the patched copy that make eco_source writes, and the
+# netlist to compare with is their fresh synthesis.
 [files]
-synth = "build/synth/lichen_dseq.v"
-def = "build/layout/results/asap7/lichen_dseq/base/6_final.def"
-gds = "build/layout/results/asap7/lichen_dseq/base/6_final.gds"
+synth = "build/eco/synth/lichen_dseq.v"
+def = "build/layout/results/asap7/lichen_dseq/eco/6_final.def"
+gds = "build/layout/results/asap7/lichen_dseq/eco/6_final.gds"
 
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["tb/models/fakeregfile_128x64.sv"]
-# the platform view without its power tables, so that power counts the specification's macro load once
-lib = { slow = "build/views/fakeregfile_128x64.lib", typical = "build/views/fakeregfile_128x64.lib", fast = "build/views/fakeregfile_128x64.lib" }
+# ASAP7's cells draw their pins and inner wiring on M1, beside the M1 rails, so
+# M1 and every layer below it stay as the base has them; the change is wired
+# from V1 and M2 upwards.
+[frozen]
+start = "build/layout/results/asap7/lichen_dseq/base/6_final.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["M1"]
+reason = "metal-only ECO on the base layout: spare cells and wiring from V1 up"
 
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["tb/models/fakeregfile_64x64.sv"]
-# the platform view without its power tables, so that power counts the specification's macro load once
-lib = { slow = "build/views/fakeregfile_64x64.lib", typical = "build/views/fakeregfile_64x64.lib", fast = "build/views/fakeregfile_64x64.lib" }
+# a metal-only change adds, removes, moves and resizes no cell
+[[goal]]
+figure = "cells_added"
+max = 0
 
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
-# the platform view without its power tables, so that power counts the specification's macro load once
-lib = { slow = "build/views/fakeram_256x64.lib", typical = "build/views/fakeram_256x64.lib", fast = "build/views/fakeram_256x64.lib" }
+[[goal]]
+figure = "cells_removed"
+max = 0
 
-# modes, the first is the main one
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
+[[goal]]
+figure = "cells_moved"
+max = 0
 
-[[mode]]
-name = "mbist"
-sdc = ["constraints/mbist.sdc"]
-
-[[mode]]
-name = "tap"
-sdc = ["constraints/tap.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
-
-# scan chains are swapped in after the floorplan and stitched after global placement
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flip-flops, chains and lockup latches are added by the layout flow"
-
-# port drivers and loads, and the scan ports, which the specification leaves to the block
-[[timing.port]]
-name = "*"
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
-
-[[timing.port]]
-name = "*"
-modes = ["shift", "capture"]
-input_ns = [0.0, 0.45]
-output_ns = [0.0, 0.45]
-
-# lockup latches between clock domains and gate branches on the scan chains
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches that the scan stitching places where a chain crosses a clock domain or a clock-gate branch"
-
-# resets: each pin through its own two-flop synchronizer in mission modes
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "ring_rst_n", "trst_n"]
-modes = ["func", "mbist", "tap"]
-reason = "each reset pin is asynchronous and reaches its domain through its own two-flop reset synchronizer"
-
-# in scan mode the reset synchronizers are scan flip-flops on the chains
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["capture"]
-reason = "in capture the tester holds the reset pins static, and the synchronizers and the reset tree take their values from the chains"
-
-# level and handshake bits through two-flop synchronizers
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring_node.req", "u_session_params.ack", "u_session_params.alive", "u_tap.start", "u_mbist.lock", "u_mbist.done_flag"]
-reason = "ring request and core acknowledge of the four-phase handshake, core out of reset, MBIST start, lock and done, each a single flop into a two-flop synchronizer"
-
-# In MBIST the core refuses every ring access, so the session registers
-# never take the ring's words there.
-[[crossing]]
-scheme = "static"
-from = ["u_ring_node.access_addr", "u_ring_node.access_data"]
-modes = ["mbist"]
-reason = "with MBIST locked the core answers every ring access with an error and writes no register"
-
-# words held stable across the handshake
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_node.access_addr", "u_ring_node.access_write", "u_ring_node.access_data"]
-reason = "the ring side holds address, write flag and data stable while its request is high, and the core samples them only after its request synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_session_params.answer_data", "u_session_params.answer_error"]
-reason = "the core holds the answer stable while its acknowledge is high, and the ring side samples it only after its acknowledge synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_*.fail", "u_mbist.count"]
-reason = "fail bits and the cycle count are frozen before done rises, and the TAP samples them only after its done synchronizer"
-
-# the last flop of scan chain 0 is a ring flop, and scan_out only carries chain data in shift
-[[crossing]]
-scheme = "other"
-from = ["u_ring_node.*"]
-to = ["scan_out*"]
-reason = "scan_out is read by the tester in shift mode only; in other modes it carries no data"
+[[goal]]
+figure = "cells_resized"
+max = 0
