@@ -25,7 +25,10 @@ read_liberty {*}$libs
 # Clock gates and lockup latches are instantiated by the RTL and stay; the weak cells are barred as in the layout.
 set_dont_use {DFFHQx4_* DFFLQx4_* DHLx* DLLx* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 
-read_rtl -top $top -include rtl -library_dir rtl rtl/$top.v
+# SYNTH_RTL names another RTL folder, such as the ECO's patched copy
+set rtl_dir rtl
+if {[info exists ::env(SYNTH_RTL)]} { set rtl_dir $::env(SYNTH_RTL) }
+read_rtl -top $top -include $rtl_dir -library_dir $rtl_dir $rtl_dir/$top.v
 
 # registers keep their names, values and polarity for equivalence and scan
 set_register_policy keep

@@ -40,6 +40,24 @@ $(SYNTH_DIR)/$(TOP).v: $(SYNTH_STAMP)
 	grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_DIR)/cells_by_unit.txt
 
+# the ECO's patched RTL, synthesized afresh as the netlist that the ECO's layout is compared with
+ECO_SYNTH_DIR ?= build/eco/synth
+ECO_SYNTH_STAMP = $(ECO_SYNTH_DIR)/inputs.sha256
+
+$(ECO_SYNTH_STAMP): FORCE
+	@mkdir -p $(ECO_SYNTH_DIR)
+	@cat $(sort $(wildcard build/eco/src/rtl/*)) $(sort $(wildcard constraints/*.sdc)) tools/synth.tcl | sha256sum > $@.new; \
+		if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_SYNTH_STAMP)
+	SYNTH_RTL=build/eco/src/rtl $(GATESYN) tools/synth.tcl $(TOP) $(ECO_SYNTH_DIR) $(SYNTH_SDC) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+		|| (tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1)
+	grep -E 'FLOW-04[0-2]|PROOF-001' $(ECO_SYNTH_DIR)/synth.log
+
+.PHONY: eco_synth
+eco_synth: eco_source
+	$(MAKE) $(ECO_SYNTH_DIR)/$(TOP).v
+
 # each unit alone, at the core period, for an early look at its long paths
 synth_units:
 	mkdir -p $(SYNTH_DIR)/units
@@ -76,9 +94,13 @@ BENCH_FILES = tb/models/dseq_sram_fault_pkg.sv tb/models/asap7_cells.sv \
 SIM_DIR ?= build/sim
 SIM_VERDICT = grep -q '^BENCH PASS' $(SIM_DIR)/$@.log && ! grep -q 'BENCH FAIL' $(SIM_DIR)/$@.log
 
+# SIM_SRC names another tree that holds rtl/ and tb/, such as a patched copy
+SIM_SRC ?= .
+
 sim:
 	mkdir -p $(SIM_DIR)
-	$(POPPY) sim -I rtl -I tb $(BENCH_FILES) $(filter %.v,$(RTL_FILES)) --top lichen_dseq_tb --seed $(SIM_SEED) \
+	$(POPPY) sim --threads 4 --build-threads 4 -I $(SIM_SRC)/rtl -I $(SIM_SRC)/tb \
+		$(addprefix $(SIM_SRC)/,$(BENCH_FILES) $(filter %.v,$(RTL_FILES))) --top lichen_dseq_tb --seed $(SIM_SEED) \
 		+test=$(SIM_TEST) > $(SIM_DIR)/$@.log 2>&1; status=$$?; tail -20 $(SIM_DIR)/$@.log; \
 		[ $$status -eq 0 ] && $(SIM_VERDICT)
 
@@ -152,7 +174,7 @@ floorplan: layout_netlist
 		&& grep '^outline' $(LAYOUT_DIR)/outline.log && $(LAYOUT_ORFS) do-floorplan,floorplan)
 
 place: floorplan
-	@$(call layout_stage,3_place,$(LAYOUT_RESULTS)/2_floorplan.sha256 flow/global_place_post.tcl flow/scan_stitch.tcl,\
+	@$(call layout_stage,3_place,$(LAYOUT_RESULTS)/2_floorplan.sha256 flow/global_place_post.tcl flow/scan_stitch.tcl flow/spare_cells.tcl,\
 		$(LAYOUT_ORFS) do-place,placed)
 
 cts: place
@@ -219,7 +241,7 @@ REPORT_STAGE ?= placed
 REPORT_CORNERS ?= slow fast
 FAST_CELL_LIBS = $(subst _SS_,_FF_,$(SLOW_CELL_LIBS))
 layout_stage_db = $(LAYOUT_RESULTS)/$(word 2,$(subst :, ,$(filter $(REPORT_STAGE):%,floorplan:2_floorplan \
-	placed:3_place cts:4_cts grt:5_1_grt routed:5_route final:6_final))).odb
+	placed:3_place cts:4_cts grt:5_1_grt routed:5_route final:6_final eco:../eco/6_final))).odb
 
 layout_report:
 	for corner in $(REPORT_CORNERS); do \
@@ -234,6 +256,51 @@ layout_report:
 			grep '^report: \|^clock: ' $$log; \
 		done; \
 	done
+
+# ---- metal-only ECO on the routed base ----
+
+# The change script rewires the base database with its spare cells and routes
+# the touched nets; the flow's final report and GDS merge then run on the
+# result as the layout variant eco.
+ECO_RESULTS = $(LAYOUT_DIR)/results/asap7/lichen_dseq/eco
+ECO_CHANGE ?= eco/revision2.tcl
+ECO_TOP_LAYER ?= M5
+ECO_RADIUS_UM ?= 15
+ECO_LOG ?= $(LAYOUT_DIR)/eco.log
+ECO_STAGE = ECO_DB=$(LAYOUT_RESULTS)/6_final.odb ECO_ROUTING_HOOK=tools/eco_net_layers.tcl ECO_TOP_LAYER=$(ECO_TOP_LAYER) ECO_RADIUS_UM=$(ECO_RADIUS_UM) OR_SEED=1
+
+.PHONY: eco eco_refusal
+
+eco: final
+	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
+	$(ECO_STAGE) ECO_CHANGE=$(ECO_CHANGE) ECO_RESULT=$(ECO_RESULTS)/6_1_fill.odb ECO_DRC_REPORT=$(ECO_RESULTS)/eco_drc.rpt \
+		$(LAYPNR) -threads 4 -exit flow/eco.tcl > $(ECO_LOG) 2>&1 || { tail -5 $(ECO_LOG); exit 1; }
+	grep 'FLW-095[89]' $(ECO_LOG)
+	cp $(LAYOUT_RESULTS)/5_route.sdc $(LAYOUT_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
+	$(LAYOUT_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds > $(LAYOUT_DIR)/eco_final.log 2>&1 \
+		|| { tail -20 $(LAYOUT_DIR)/eco_final.log; exit 1; }
+	rm -f $(LAYOUT_DIR)/eco.def
+	$(call layout_export,../eco/6_final,eco)
+	python3 scripts/eco_report.py $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/eco.def $(ECO_LOG) $(ECO_TOP_LAYER) \
+		$(LAYOUT_DIR)/eco_report.txt
+
+# A copy of the change whose second gate asks for an XNOR2, which no spare
+# group holds, must stop with its reason after the first gate was wired, and
+# write no database.
+ECO_REFUSAL_DIR = build/eco/refusal
+
+eco_refusal: final
+	rm -rf $(ECO_REFUSAL_DIR) && mkdir -p $(ECO_REFUSAL_DIR)
+	sed 's/^eco_spare AO22x1_ASAP7_75t_R /eco_spare XNOR2x1_ASAP7_75t_R /' $(ECO_CHANGE) > $(ECO_REFUSAL_DIR)/change.tcl
+	grep -q '^eco_spare XNOR2x1' $(ECO_REFUSAL_DIR)/change.tcl
+	$(ECO_STAGE) ECO_CHANGE=$(ECO_REFUSAL_DIR)/change.tcl ECO_RESULT=$(ECO_REFUSAL_DIR)/6_1_fill.odb \
+		ECO_DRC_REPORT=$(ECO_REFUSAL_DIR)/eco_drc.rpt $(LAYPNR) -threads 4 -exit flow/eco.tcl > $(ECO_REFUSAL_DIR)/eco.log 2>&1; \
+	status=$$?; grep 'ECO refused' $(ECO_REFUSAL_DIR)/eco.log; \
+	if [ $$status -ne 0 ] && grep -q 'ECO refused: no unused' $(ECO_REFUSAL_DIR)/eco.log && [ ! -e $(ECO_REFUSAL_DIR)/6_1_fill.odb ]; then \
+		echo "eco refusal PASS: the stage stopped and wrote no database"; \
+	else \
+		echo "eco refusal FAIL: exit $$status"; exit 1; \
+	fi
 
 # ---- scan shift simulation ----
 
@@ -280,7 +347,9 @@ xprop:
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_MODES = func mbist tap shift capture
-HANDOFF_VIEW = LEF_FILES="$(LAYOUT_LEFS)" VIEW_DEF=$(LAYOUT_DIR)/final.def $(LAYPNR) -threads 4 -exit \
+HANDOFF_RESULTS ?= $(LAYOUT_RESULTS)
+HANDOFF_DEF ?= $(LAYOUT_DIR)/final.def
+HANDOFF_VIEW = LEF_FILES="$(LAYOUT_LEFS)" VIEW_DEF=$(HANDOFF_DEF) $(LAYPNR) -threads 4 -exit \
 	scripts/handoff_views.tcl
 
 .PHONY: handoff
@@ -289,10 +358,10 @@ HANDOFF_VIEW = LEF_FILES="$(LAYOUT_LEFS)" VIEW_DEF=$(LAYOUT_DIR)/final.def $(LAY
 # timing views from the final DEF, a corner or a mode a session
 handoff: final
 	mkdir -p $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/spef
-	cp $(LAYOUT_RESULTS)/6_final.gds $(HANDOFF_DIR)/lichen_dseq.gds
-	cp $(LAYOUT_RESULTS)/6_final.v $(HANDOFF_DIR)/lichen_dseq.v
-	cp $(LAYOUT_RESULTS)/report_slow.spef $(HANDOFF_DIR)/spef/lichen_dseq_slow.spef
-	cp $(LAYOUT_RESULTS)/report_fast.spef $(HANDOFF_DIR)/spef/lichen_dseq_fast.spef
+	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_DIR)/lichen_dseq.gds
+	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF_DIR)/lichen_dseq.v
+	cp $(HANDOFF_RESULTS)/report_slow.spef $(HANDOFF_DIR)/spef/lichen_dseq_slow.spef
+	cp $(HANDOFF_RESULTS)/report_fast.spef $(HANDOFF_DIR)/spef/lichen_dseq_fast.spef
 	VIEW=abstract VIEW_FILE=$(HANDOFF_DIR)/lichen_dseq.lef LIB_FILES="$(LAYOUT_SLOW_LIBS)" \
 		$(HANDOFF_VIEW) > $(HANDOFF_DIR)/abstract.log 2>&1
 	for mode in $(HANDOFF_MODES); do \
