@@ -4,10 +4,11 @@
 include tools/tools.mk
 
 SIGNOFF_CONFIG = signoff/lichen_dseq.toml
+BASE_CONFIG = signoff/lichen_dseq_base.toml
 SIGNOFF_JOBS = 8
 SIGNOFF_FLAGS ?=
 
-.PHONY: all model signoff signoff_early signoff_function views own_checks scan_chains test_doc vt_share mbist_power drc_seeds
+.PHONY: all model signoff signoff_early signoff_function views own_checks spare_check scan_chains test_doc vt_share mbist_power drc_seeds eco_source
 
 all: place
 
@@ -16,12 +17,13 @@ model:
 	$(MAKE) -C model
 
 # the lock, the design rules and the bench on the RTL
-signoff_function:
+signoff_function: eco_source
+	signoff run $(BASE_CONFIG) --only lock,design,bench
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
 # constraints and taps on the placed design
 signoff_early: place
-	signoff run $(SIGNOFF_CONFIG) --early build/layout/placed.def
+	signoff run $(BASE_CONFIG) --early build/layout/placed.def
 
 # macro Liberty without power tables, for power and IR at the specification's macro loads
 MACRO_VIEWS = $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64,build/views/$(macro).lib)
@@ -33,7 +35,7 @@ build/views/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/macro_lib
 	python3 scripts/macro_liberty.py $< $@
 
 # scan chains of the final layout, and their description for hand-off
-SCAN_DEF ?= $(LAYOUT_DIR)/final.def
+SCAN_DEF ?= $(LAYOUT_DIR)/eco.def
 HANDOFF_DIR ?= build/handoff
 SCAN_CHAINS = $(HANDOFF_DIR)/scan_chains.txt
 
@@ -48,20 +50,33 @@ test_doc: scan_chains
 	python3 scripts/test_doc_check.py doc/test.rst $(SCAN_CHAINS)
 
 # SLVT share of the cells and utilization of the final layout
-VT_DEF ?= $(LAYOUT_DIR)/final.def
+VT_DEF ?= $(LAYOUT_DIR)/eco.def
 
 vt_share:
 	mkdir -p $(HANDOFF_DIR)
 	LEF_FILES="$(LAYOUT_LEFS)" VT_DEF=$(VT_DEF) $(OPENROAD) -no_init -threads 4 -exit scripts/vt_share.tcl \
 		> $(HANDOFF_DIR)/vt_share.log 2>&1; status=$$?; grep '^vt\|^FIGURE' $(HANDOFF_DIR)/vt_share.log; exit $$status
 
-# the project's own checks on the final layout: clock insertion and skew at
-# both corners, scan chains and shift, the test document, Vt share and utilization
-own_checks: final
+# the project's own checks: clock insertion and skew at both corners of the
+# base and of the ECO, the spare cells of both, the ECO stage's refusal, and
+# scan chains and shift, the test document, Vt share and utilization of the ECO
+own_checks: eco
 	$(MAKE) layout_report REPORT_STAGE=final
+	$(MAKE) layout_report REPORT_STAGE=eco
+	$(MAKE) spare_check
+	$(MAKE) eco_refusal
 	$(MAKE) scan_sim
 	$(MAKE) test_doc
 	$(MAKE) vt_share
+
+# spare cells from placement to the base's final layout, and to the ECO's
+SPARE_LEF = $(LAYOUT_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef
+
+spare_check:
+	python3 scripts/spare_check.py $(SPARE_LEF) $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/final.def | tail -2
+	python3 scripts/spare_check.py $(SPARE_LEF) $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/eco.def $(LAYOUT_DIR)/eco_report.txt | tail -2
+	mkdir -p $(HANDOFF_DIR)
+	python3 scripts/spare_list.py $(LAYOUT_DIR)/eco.def $(LAYOUT_DIR)/eco_report.txt > $(HANDOFF_DIR)/spare_cells.txt
 
 # power and IR of the all-macro MBIST run, beside the sign-off run's sustained workload
 mbist_power:
@@ -95,9 +110,13 @@ eco_source:
 	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
 	python3 scripts/eco_design.py design.json $(ECO_SRC) $(ECO_DIR)/design.json
 
-# every level from a clean checkout to GDS, the hand-off views, the sign-off run and the own checks
-signoff: synth final views own_checks handoff
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+# every level from a clean checkout to GDS, the base and the ECO on it, the
+# hand-off views of the ECO, both sign-off runs and the own checks; the ECO's
+# run goes ahead when the base's fails, and make fails on either
+signoff: synth eco_synth final eco views own_checks handoff
+	signoff run $(BASE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); base=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); eco=$$?; \
+	[ $$base -eq 0 ] && [ $$eco -eq 0 ]
 	$(MAKE) xprop
 	$(MAKE) mbist_power
 	$(MAKE) ir_rails

@@ -140,3 +140,23 @@ Bench runs are named by their plusargs.
      - minor
      - A queue head goes straight to the segmenter when the R2T table is empty and no read is in flight, as an arriving range already could.
      - ``test=workload`` (descriptor rate 100%, 3,368 of 3,368 cycles); ``test=writes`` (ranges of 1 to 3 PDUs queued behind each other, a descriptor in every cycle)
+
+.. list-table:: Review for release 1.1
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S-1
+     - The layout of release 1.0 held no spare cells, so a fix of one gate after tapeout, such as a new value for the IDCODE version field, needed new base masks.
+     - serious
+     - 56 spare groups of 17 cells (inverters, a buffer, NAND2, NOR2, AOI, OAI, AO22 as the multiplexer, XOR2, two scan flip-flops and a tie of each kind) on a 9 by 6 grid with two groups filling gaps, so that a whole group lies within 16.5 um of every row point outside the channels. They are locked, their inputs tied low, and all but the flip-flops dont_touch.
+     - spare check in ``make own_checks`` (every spare unchanged from placement to the final layout); the metal-only ECO of revision 2 (R11) and its refusal test
+   * - S-2
+     - The first base with spares left the clock pins of the 112 spare flip-flops open, because the insertion tied only pins of signal type, and the spare check, which then read only connected pins, passed it. Sign-off's structure check listed the open pins.
+     - minor
+     - Every input but the supplies is tied. The spare check reads each master's inputs from the cell LEF and fails on an open one.
+     - spare check (fails with 112 faults on that base); structure check of both sign-off runs

@@ -29,6 +29,8 @@ Views
      - timing views at SS and FF, with the constraints each was written from beside it
    * - ``scan_chains.txt``
      - the chains traced from the final netlist (see the test description)
+   * - ``spare_cells.txt``
+     - every spare group with its lower left corner and the cells still unused
 
 Memory macros
 -------------
@@ -170,6 +172,27 @@ times the load. The macro loads are the specification's (3 mW for each 128x64
 and 256x64 macro, 2 mW for each 64x64 macro), so power and drop are
 estimates.
 
+Spare cells
+-----------
+
+The block holds 56 groups of spare cells for changes in the metal layers
+after tapeout. The design plan gives their mix and grid. A group's cells are
+named ``spare_G_CELL_N``, where ``G`` is the grid column and row
+(``spare_4_2``) or ``extra_N`` for a group that fills a gap, and their tie net
+is ``spare_G_tie``. ``spare_cells.txt`` lists every group's place and the
+cells that no ECO has used yet. Release 1.1 uses two of them, a NOR2 and an
+AO22 of group ``spare_2_5`` beside the TAP, for metal revision 2.
+
+A spare is brought into use by moving its inputs from the tie net to the new
+logic and giving its output a new net, with no cell added or moved. The ECO
+stage (``flow/eco.tcl``) does this from a short change script, such as
+``eco/revision2.tcl``. It takes the nearest unused spare of each kind within
+15 um of the cell that it names, and stops with the spares it found when none
+is left. It then routes only the nets that it touched, on M2 to M5, so that
+M6 to M9, the cells and their M1 stay as they are. A chip-level change that
+needs a spare inside the block follows the same steps on the block's routed
+database and hands over a new GDS, netlist and parasitics, with the same LEF.
+
 Test
 ----
 
@@ -177,4 +200,5 @@ Scan and the test modes are described in Lichen-DSEQ test modes and scan
 chains, and the TAP and MBIST registers in the Test access port section of
 the Lichen-DSEQ interface specification. The IDCODE manufacturer field is a
 placeholder. The value is built into the netlist, so replacing it at chip
-integration needs a rebuild of the block.
+integration needs a rebuild of the block, or a metal-only ECO with spare
+cells like the one that set the version field to the metal revision.

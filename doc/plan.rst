@@ -294,6 +294,76 @@ aligned to the die's lower left corner at (25, 25) um, VDD and VSS alternating
 in a checkerboard. Each bump is a feed over a 16 um pad on the M9 straps.
 Macros get their own M5 straps over their M4 supply pins.
 
+Spare cells
+-----------
+
+Spare cells let a fix after tapeout be made in the metal layers alone. They
+are placed in 56 groups of 17 cells, 952 cells in all, which is 1.75% of the
+placed cells. Each group is two rows high and 5.08 um wide.
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Reason
+   * - ``INVx2``
+     - 2
+     - inversions, and the complement of a select
+   * - ``BUFx2``
+     - 1
+     - a delay for a hold fix, or a repeater on a new long net
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - any two-input function with the inverters
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - a gated term or a qualified enable in one cell
+   * - ``AO22x1``
+     - 1
+     - a two-way multiplexer from a select and its complement (the library has no MUX2)
+   * - ``XOR2x1``
+     - 1
+     - a polarity change, a compare or a parity bit
+   * - ``SDFHx1``
+     - 2
+     - a new state bit, scan-capable like every other flip-flop
+   * - ``TIELOx1``
+     - 1
+     - ties every input of the group low
+   * - ``TIEHIx1``
+     - 1
+     - an open constant 1 for a change that needs one
+
+All spare cells are RVT, because they leak for the life of the part and a
+metal fix rarely lies on a critical path. The group centres lie on a grid of
+9 by 6 cells of 19.76 by 19.75 um over the core. Where a centre falls on a
+macro or a channel blockage, the group goes on the nearest free pair of rows.
+Further groups are then put at the row point farthest from any group, until no
+row point outside the channels is farther from a group centre than the open
+grid's half diagonal of 13.97 um. This took two further groups, and the
+farthest point is 13.9 um from a group centre, so a whole group lies within
+16.5 um of every point of the standard-cell area.
+
+The groups go in after global placement, once the scan chains are stitched.
+Every cell is locked in place, and every input is on the group's tie net. The
+tie nets and all cells but the flip-flops are dont_touch, so that no repair,
+resize or buffer removal reaches them. A dont_touch flip-flop stops the clock
+tree builder, so the flip-flops are left free. Their clock, data and scan
+inputs are on the dont_touch tie net, no step has reason to touch them, and
+the spare check compares every spare cell of the final layout with the placed
+one.
+
+The spare flip-flops stay off the scan chains. The chains are stitched before
+the spares go in, so their balance is unchanged, and a tied flip-flop would add
+a stage that captures only a constant. A flip-flop brought into use takes its
+clock from the nearest leaf net of its domain's tree. Its reset is synchronous,
+like every other reset of the core, through a spare gate on its data input
+(for example a NOR2 of the synchronized reset and the inverted next state). It
+joins the nearest chain by metal: ``SE`` to ``scan_en``, ``SI`` from the chain
+and its output to the next element, which lengthens that chain by one of about
+794 flip-flops, within the 2% balance.
+
 Budgets
 -------
 

@@ -76,7 +76,7 @@ proc spare_unused { inst } {
     return 0
   }
   foreach iterm [$inst getITerms] {
-    if { [$iterm getSigType] ne "SIGNAL" } {
+    if { [$iterm getSigType] in {POWER GROUND} } {
       continue
     }
     set net [$iterm getNet]
@@ -136,7 +136,7 @@ proc eco_spare { master anchor inputs loads } {
     eco_connect $iterm $net
   }
   foreach iterm [$best getITerms] {
-    if { [$iterm getSigType] eq "SIGNAL" && ![$iterm isOutputSignal] && [string match spare_*_tie [[$iterm getNet] getName]] } {
+    if { [$iterm getSigType] ni {POWER GROUND} && ![$iterm isOutputSignal] && [string match spare_*_tie [[$iterm getNet] getName]] } {
       utl::error FLW 956 "ECO: input [[$iterm getMTerm] getName] of [$best getName] is left on its tie"
     }
   }

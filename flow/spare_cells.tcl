@@ -144,7 +144,7 @@ proc place_strip { group strip x_low y tie_net } {
     incr x [$master getWidth]
     if { $cell ni {TIELOx1 TIEHIx1} } {
       foreach mterm [$master getMTerms] {
-        if { [$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT" } {
+        if { [$mterm getSigType] ni {POWER GROUND} && [$mterm getIoType] eq "INPUT" } {
           [$inst findITerm [$mterm getName]] connect $tie_net
         }
       }

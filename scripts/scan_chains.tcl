@@ -502,12 +502,32 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend chains [list $chain $elements $parity $problem]
 }
 
-# every flop on a chain
+# every flop on a chain, but unused spares: every input on their group's tie net
+proc unused_spare { inst } {
+  if { ![string match spare_* [$inst getName]] } {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getSigType] ni {POWER GROUND} && ![$iterm isOutputSignal] } {
+      set net [$iterm getNet]
+      if { $net == "NULL" || ![string match spare_*_tie [$net getName]] } {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 set off_chain {}
+set spares_off 0
 foreach inst [$block getInsts] {
   set kind [element_kind [[$inst getMaster] getName]]
   if { [lindex $kind 0] in {flop segment} && ![dict exists $on_chain $inst] } {
-    lappend off_chain [$inst getName]
+    if { [unused_spare $inst] } {
+      incr spares_off
+    } else {
+      lappend off_chain [$inst getName]
+    }
   }
 }
 if { [llength $off_chain] > 0 } {
@@ -617,7 +637,7 @@ foreach summary $summaries {
   puts [format "scan: chain %2d length %4d shift %4d parity %-8s lockups %2d domains %d" \
     $chain $length $cycles [expr {$parity ? "inverted" : "true"}] [llength $lockups] [llength $domains]]
 }
-puts "scan: lengths $shortest to $longest, [expr {[llength $off_chain] == 0 ? "every flip-flop on a chain" : "[llength $off_chain] flip-flops off the chains"}]"
+puts "scan: lengths $shortest to $longest, [expr {[llength $off_chain] == 0 ? "every flip-flop on a chain" : "[llength $off_chain] flip-flops off the chains"}], $spares_off unused spare flip-flops off them"
 if { $faults > 0 } {
   puts "scan: $faults faults"
   exit 1

@@ -2,10 +2,11 @@
 
 Every spare of the placed DEF must be in the final DEF with the same master,
 place and orientation, still fixed, with each input on its group's tie net
-and its output open, unless the ECO report lists it as used. Prints one line
-for each fault and a summary, and exits 1 on any fault.
+and its output open, unless the ECO report lists it as used. The inputs of
+each master are read from the cell LEF. Prints one line for each fault and a
+summary, and exits 1 on any fault.
 
-usage: spare_check.py PLACED.def FINAL.def [ECO_REPORT]
+usage: spare_check.py CELLS.lef PLACED.def FINAL.def [ECO_REPORT]
 """
 
 import re
@@ -42,13 +43,30 @@ def used_spares(path):
     return used
 
 
-placed_components, _ = read_def(sys.argv[1])
-final_components, final_pins = read_def(sys.argv[2])
-used = used_spares(sys.argv[3]) if len(sys.argv) > 3 else set()
+def lef_inputs(path):
+    inputs = {}
+    macro = pin = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro = words[1]
+                inputs[macro] = set()
+            elif words[:1] == ["PIN"]:
+                pin = words[1]
+            elif words[:2] == ["DIRECTION", "INPUT"] and pin not in ("VDD", "VSS"):
+                inputs[macro].add(pin)
+    return inputs
+
+
+inputs = lef_inputs(sys.argv[1])
+placed_components, _ = read_def(sys.argv[2])
+final_components, final_pins = read_def(sys.argv[3])
+used = used_spares(sys.argv[4]) if len(sys.argv) > 4 else set()
 
 faults = []
 if not placed_components:
-    faults.append(f"no spare cell in {sys.argv[1]}")
+    faults.append(f"no spare cell in {sys.argv[2]}")
 for name, (master, status, x, y, orient) in sorted(placed_components.items()):
     if name not in final_components:
         faults.append(f"{name} ({master}) is missing from the final layout")
@@ -62,6 +80,9 @@ for name, (master, status, x, y, orient) in sorted(placed_components.items()):
         faults.append(f"{name} is {final_status}, not FIXED")
     if name in used:
         continue
+    for pin in sorted(inputs.get(master, {"?"})):
+        if (name, pin) not in final_pins:
+            faults.append(f"{name}/{pin} is not connected")
     group = re.match(r"(spare_.*)_[a-z0-9]+_\d+$|(spare_.*)_tie_(lo|hi)$", name)
     tie = f"{group.group(1) or group.group(2)}_tie"
     for (inst, pin), net in final_pins.items():
