@@ -112,6 +112,30 @@ sim_netlist: $(SYNTH_DIR)/$(TOP).v
 		--top lichen_dseq_tb --seed $(SIM_SEED) +test=$(SIM_TEST) > $(SIM_DIR)/$@.log 2>&1; status=$$?; \
 		tail -20 $(SIM_DIR)/$@.log; [ $$status -eq 0 ] && $(SIM_VERDICT)
 
+# The revision 2 bench on the base's routed netlist, which is revision 1: the
+# IDCODE and STATUS revision checks must fail there. Verdict per test in the log.
+ECO_BASE_SIM_DIR ?= build/eco/base_sim
+ECO_BASE_TESTS ?= tap ring
+
+.PHONY: eco_bench_on_base
+
+eco_bench_on_base: eco_source
+	mkdir -p $(ECO_BASE_SIM_DIR)
+	$(GATESYN) models $(foreach lib,$(SLOW_CELL_LIBS),--lib $(lib)) -o $(ECO_BASE_SIM_DIR)/cell_models.v > $(ECO_BASE_SIM_DIR)/models.log 2>&1
+	tclsh tests/scan/kit_models.tcl $(LAYOUT_DIR)/final.v $(ECO_BASE_SIM_DIR)/cell_models.v $(ECO_BASE_SIM_DIR)/kit_models.v $(SLOW_CELL_LIBS)
+	for test in $(ECO_BASE_TESTS); do \
+		$(POPPY) sim -nospecify --threads 4 --build-threads 4 -I build/eco/src/tb \
+			$(addprefix build/eco/src/,$(filter-out tb/models/asap7_cells.sv,$(BENCH_FILES))) \
+			$(ECO_BASE_SIM_DIR)/cell_models.v $(ECO_BASE_SIM_DIR)/kit_models.v $(LAYOUT_DIR)/final.v \
+			--top lichen_dseq_tb --seed 1 +test=$$test > $(ECO_BASE_SIM_DIR)/$$test.log 2>&1; \
+		grep -m3 -E 'IDCODE|STATUS revision|ring read of 0x01' $(ECO_BASE_SIM_DIR)/$$test.log; \
+		if grep -q 'BENCH FAIL' $(ECO_BASE_SIM_DIR)/$$test.log && grep -q -E 'expected 2d5e0001|expected 2$$' $(ECO_BASE_SIM_DIR)/$$test.log; then \
+			echo "eco bench on base, $$test: fails on the revision as it must"; \
+		else \
+			echo "eco bench on base, $$test: no revision failure"; exit 1; \
+		fi; \
+	done
+
 # ---- layout: floorplan to GDS ----
 
 LAYPNR ?= laypnr
@@ -208,7 +232,7 @@ IR_RAILS_DIR ?= build/ir_rails
 
 ir_rails:
 	mkdir -p $(IR_RAILS_DIR)
-	LEF_FILES="$(LAYOUT_LEFS)" LIB_FILES="$(LAYOUT_TYPICAL_LIB)" IR_DEF=$(LAYOUT_DIR)/final.def \
+	LEF_FILES="$(LAYOUT_LEFS)" LIB_FILES="$(LAYOUT_TYPICAL_LIB)" IR_DEF=$(LAYOUT_DIR)/eco.def \
 	IR_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl IR_DIR=$(IR_RAILS_DIR) \
 	IR_LOADS="workload $(SIGNOFF_DIR)/power/instances.tsv mbist $(MBIST_POWER_DIR)/power/instances.tsv" \
 	$(LAYPNR) -threads 4 -exit scripts/ir_rails.tcl > $(IR_RAILS_DIR)/ir_rails.log 2>&1; \
@@ -269,17 +293,26 @@ ECO_RADIUS_UM ?= 15
 ECO_LOG ?= $(LAYOUT_DIR)/eco.log
 ECO_STAGE = ECO_DB=$(LAYOUT_RESULTS)/6_final.odb ECO_ROUTING_HOOK=tools/eco_net_layers.tcl ECO_TOP_LAYER=$(ECO_TOP_LAYER) ECO_RADIUS_UM=$(ECO_RADIUS_UM) OR_SEED=1
 
-.PHONY: eco eco_refusal
+.PHONY: eco eco_stage eco_refusal
+
+ECO_INPUTS = $(LAYOUT_RESULTS)/6_final.sha256 flow/eco.tcl $(ECO_CHANGE) tools/eco_net_layers.tcl scripts/eco_report.py
 
 eco: final
-	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
+	@hash=$$(cat $(ECO_INPUTS) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(LAYOUT_DIR)/eco.def ] && [ "$$(cat $(ECO_RESULTS)/eco.sha256 2>/dev/null)" = "$$hash" ]; then \
+		echo "eco: inputs unchanged"; \
+	else \
+		$(MAKE) --no-print-directory eco_stage && echo $$hash > $(ECO_RESULTS)/eco.sha256; \
+	fi
+
+eco_stage:
+	rm -rf $(ECO_RESULTS) $(LAYOUT_DIR)/eco.def && mkdir -p $(ECO_RESULTS)
 	$(ECO_STAGE) ECO_CHANGE=$(ECO_CHANGE) ECO_RESULT=$(ECO_RESULTS)/6_1_fill.odb ECO_DRC_REPORT=$(ECO_RESULTS)/eco_drc.rpt \
 		$(LAYPNR) -threads 4 -exit flow/eco.tcl > $(ECO_LOG) 2>&1 || { tail -5 $(ECO_LOG); exit 1; }
 	grep 'FLW-095[89]' $(ECO_LOG)
 	cp $(LAYOUT_RESULTS)/5_route.sdc $(LAYOUT_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
 	$(LAYOUT_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds > $(LAYOUT_DIR)/eco_final.log 2>&1 \
 		|| { tail -20 $(LAYOUT_DIR)/eco_final.log; exit 1; }
-	rm -f $(LAYOUT_DIR)/eco.def
 	$(call layout_export,../eco/6_final,eco)
 	python3 scripts/eco_report.py $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/eco.def $(ECO_LOG) $(ECO_TOP_LAYER) \
 		$(LAYOUT_DIR)/eco_report.txt
@@ -307,7 +340,7 @@ eco_refusal: final
 # every chain of the final netlist in shift mode, against the chain description
 # The models made from Liberty leave out the clock gates and the fill, decap and
 # tap cells, so tests/scan/kit_models.tcl writes those.
-SCAN_NETLIST ?= $(LAYOUT_DIR)/final.v
+SCAN_NETLIST ?= $(LAYOUT_DIR)/eco.v
 SCAN_SIM_DIR ?= build/scan
 SCAN_SIM_SEED ?= 1
 SCAN_MACRO_MODELS = tb/models/dseq_sram_fault_pkg.sv tb/models/fakeregfile_128x64.sv \
@@ -328,7 +361,7 @@ scan_sim: scan_chains
 
 # the final netlist from an unknown state through every reset at its minimum
 # length, failing on X or Z at any valid or ready output, ring_out_valid or tdo
-XPROP_NETLIST ?= $(LAYOUT_DIR)/final.v
+XPROP_NETLIST ?= $(LAYOUT_DIR)/eco.v
 XPROP_DIR ?= build/xprop
 
 .PHONY: xprop
@@ -347,8 +380,8 @@ xprop:
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_MODES = func mbist tap shift capture
-HANDOFF_RESULTS ?= $(LAYOUT_RESULTS)
-HANDOFF_DEF ?= $(LAYOUT_DIR)/final.def
+HANDOFF_RESULTS ?= $(ECO_RESULTS)
+HANDOFF_DEF ?= $(LAYOUT_DIR)/eco.def
 HANDOFF_VIEW = LEF_FILES="$(LAYOUT_LEFS)" VIEW_DEF=$(HANDOFF_DEF) $(LAYPNR) -threads 4 -exit \
 	scripts/handoff_views.tcl
 
@@ -356,7 +389,7 @@ HANDOFF_VIEW = LEF_FILES="$(LAYOUT_LEFS)" VIEW_DEF=$(HANDOFF_DEF) $(LAYPNR) -thr
 
 # GDS, netlist and parasitics as the layout wrote them; LEF, constraints and
 # timing views from the final DEF, a corner or a mode a session
-handoff: final
+handoff: eco
 	mkdir -p $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/spef
 	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_DIR)/lichen_dseq.gds
 	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF_DIR)/lichen_dseq.v
