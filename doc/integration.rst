@@ -5,7 +5,9 @@ Lichen-DSEQ is handed to chip integration as a hard block of 184.302 x
 122.850 um, routed on M1 to M7, with its supplies on M8 and M9 straps that
 take bumps directly. ``make handoff`` writes every view into
 ``build/handoff`` from the final layout, and ``make signoff`` builds them as
-part of its run. The figures below come from run R08.
+part of its run. The views are those of release 1.1, the metal revision 2
+ECO on the base with spare cells, and the figures below come from its run
+R11.
 
 Views
 -----
@@ -110,23 +112,23 @@ of the views, so a view can be tighter than the block, never looser.
      - Skew at FF
      - Run
    * - ``core_clk``
-     - 287.0 ps
-     - 36.6 ps
-     - 176.4 ps
-     - 30.0 ps
-     - R08
+     - 272.5 ps
+     - 30.3 ps
+     - 168.5 ps
+     - 24.3 ps
+     - R11
    * - ``ring_clk``
-     - 108.7 ps
-     - 3.2 ps
-     - 61.3 ps
-     - 4.5 ps
-     - R08
+     - 107.8 ps
+     - 2.8 ps
+     - 60.1 ps
+     - 3.4 ps
+     - R11
    * - ``tck``
-     - 103.0 ps
-     - 3.1 ps
-     - 65.0 ps
-     - 9.7 ps
-     - R08
+     - 102.3 ps
+     - 2.9 ps
+     - 65.1 ps
+     - 10.4 ps
+     - R11
 
 Insertion is the latest arrival at a flip-flop or macro clock pin, measured
 from the clock port on the extracted final layout, and skew is the spread of
@@ -134,11 +136,11 @@ arrivals over those pins. The lockup latches are left out. The
 specification holds insertion to 350 ps and skew to 80 ps, to match the
 neighbouring blocks.
 
-The smallest margin inside the block is hold at FF, +12.2 ps (R08), the
+The smallest margin inside the block is hold at FF, +12.5 ps (R11), the
 worst over every mode with 5% OCV and the 8 ps hold uncertainty. Timed flat
 across a hierarchy, hold inside a block can read 4 to 6 ps worse than the
 block timed alone. A flat top must therefore leave 6 ps of the margin for
-that, and can spend at most 6.2 ps (R08) on its own uncertainty and derates
+that, and can spend at most 6.5 ps (R11) on its own uncertainty and derates
 on the block's paths.
 
 Power
@@ -153,21 +155,21 @@ Power
      - Static drop, worst rail, at 1.25 times the load
      - Run
    * - sustained workload
-     - 40.5 mW, of which macros 27.1 mW
+     - 40.4 mW, of which macros 27.1 mW
      - 1.47% (10.3 mV)
-     - 1.93% (13.5 mV on VDD)
-     - R08
+     - 1.94% (13.6 mV on VDD)
+     - R11
    * - all-macro MBIST
-     - 33.9 mW, of which macros 27.0 mW
+     - 33.8 mW, of which macros 27.0 mW
      - 1.43% (10.0 mV)
-     - 1.89% (13.3 mV on VDD)
-     - R08
+     - 1.91% (13.4 mV on VDD)
+     - R11
 
 The drop is taken from bump pads on a 50 um checkerboard that starts at
 (25, 25) um, VDD where the column and row indices add up to an even number.
 Drops add between levels. The specification allows 3% per rail at 1.25
-times the heavier load, and the block takes 1.93% of it (R08), so the bumps
-and the package must take no more than the remaining 1.07% (R08) at 1.25
+times the heavier load, and the block takes 1.94% of it (R11), so the bumps
+and the package must take no more than the remaining 1.06% (R11) at 1.25
 times the load. The macro loads are the specification's (3 mW for each 128x64
 and 256x64 macro, 2 mW for each 64x64 macro), so power and drop are
 estimates.

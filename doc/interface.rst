@@ -606,7 +606,7 @@ Capture-IR loads 0b0001, so the first four bits out of Shift-IR are 1, 0, 0,
 
 The IDCODE value is the default of the ``IDCODE`` parameter of the TAP. It is
 built into the netlist, so another manufacturer code needs a rebuild of the
-block.
+block or a metal-only ECO.
 
 .. list-table:: MBIST_STATUS
    :header-rows: 1

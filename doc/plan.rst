@@ -352,7 +352,8 @@ resize or buffer removal reaches them. A dont_touch flip-flop stops the clock
 tree builder, so the flip-flops are left free. Their clock, data and scan
 inputs are on the dont_touch tie net, no step has reason to touch them, and
 the spare check compares every spare cell of the final layout with the placed
-one.
+one. Sign-off's structure check needs no entry for them, because their
+outputs are open and their inputs are on driven tie nets.
 
 The spare flip-flops stay off the scan chains. The chains are stitched before
 the spares go in, so their balance is unchanged, and a tied flip-flop would add

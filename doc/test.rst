@@ -312,8 +312,10 @@ Results
 -------
 
 The figures above come from ``make scan_chains`` and ``make scan_sim`` on the
-final layout of run R08 (RTL commit 8527ea8, 12,698 flip-flops, 108 lockup
-latches). The damaged copies below were made from the layout of run R04.
+final layout of run R11 (release 1.1, the metal revision 2 ECO on the base of
+R10, 12,698 flip-flops, 108 lockup latches). The chains are those of R08 and
+R09 in length, lockups and domains. The 112 spare flip-flops are on no chain
+(see the design plan). The damaged copies below were made from the layout of run R04.
 
 .. list-table::
    :header-rows: 1
