@@ -108,3 +108,21 @@ table give the paths, the diagnosis and the fix.
      - 0
      - 0 (deck, 200 of 247 windows over eleven samples)
      - 8,758 um2
+   * - R10, base of release 1.1
+     - 8527ea8
+     - full sign-off of the base with 952 spare cells (``lichen_dseq_base``), from a fresh clone of 8d32b6a, SIGNOFF PASS; release bars SIGNOFF PASS
+     - +57.2 ps
+     - 0
+     - +12.5 ps
+     - 0
+     - 0 (deck, 50 windows)
+     - 8,881 um2
+   * - R11, release 1.1
+     - 8527ea8 and ``eco/revision2.patch``
+     - metal-only ECO on R10 (2 spare cells, 10 nets), full sign-off with ``[frozen]`` in the same run, SIGNOFF PASS; release bars SIGNOFF PASS
+     - +57.2 ps
+     - 0
+     - +12.5 ps
+     - 0
+     - 0 (deck, 201 of 247 windows over eleven samples)
+     - 8,881 um2
