@@ -8,7 +8,7 @@ BASE_CONFIG = signoff/lichen_dseq_base.toml
 SIGNOFF_JOBS = 8
 SIGNOFF_FLAGS ?=
 
-.PHONY: all model signoff signoff_early signoff_function views own_checks spare_check scan_chains test_doc vt_share mbist_power drc_seeds eco_source
+.PHONY: all model signoff signoff_early signoff_function views own_checks spare_check spare_reach scan_chains test_doc vt_share mbist_power drc_seeds eco_source
 
 all: place
 
@@ -77,6 +77,13 @@ spare_check:
 	python3 scripts/spare_check.py $(SPARE_LEF) $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/eco.def $(LAYOUT_DIR)/eco_report.txt | tail -2
 	mkdir -p $(HANDOFF_DIR)
 	python3 scripts/spare_list.py $(LAYOUT_DIR)/eco.def $(LAYOUT_DIR)/eco_report.txt > $(HANDOFF_DIR)/spare_cells.txt
+
+# how far the standard-cell rows lie from the nearest spare group, against the
+# plan's reach of about 15 um; listed in signoff/pending while it fails
+SPARE_REACH_UM = 15
+
+spare_reach:
+	python3 scripts/spare_reach.py $(SPARE_LEF) $(LAYOUT_DIR)/eco.def $(SPARE_REACH_UM)
 
 # power and IR of the all-macro MBIST run, beside the sign-off run's sustained workload
 mbist_power:

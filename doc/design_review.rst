@@ -153,7 +153,7 @@ Bench runs are named by their plusargs.
    * - S-1
      - The layout of release 1.0 held no spare cells, so a fix of one gate after tapeout, such as a new value for the IDCODE version field, needed new base masks.
      - serious
-     - 56 spare groups of 17 cells (inverters, a buffer, NAND2, NOR2, AOI, OAI, AO22 as the multiplexer, XOR2, two scan flip-flops and a tie of each kind) on a 9 by 6 grid with two groups filling gaps, so that a whole group lies within 16.5 um of every row point outside the channels. They are locked, their inputs tied low, and all but the flip-flops dont_touch.
+     - 56 spare groups of 17 cells (inverters, a buffer, NAND2, NOR2, AOI, OAI, AO22 as the multiplexer, XOR2, two scan flip-flops and a tie of each kind) on a 9 by 6 grid with two groups filling gaps, so that a whole group lies within 16.4 um of every row point outside the blockages. In the channels and corridors it is 19.8 um, which misses the plan's about 15 um and stands open as ``spare_reach``. They are locked, their inputs tied low, and all but the flip-flops dont_touch.
      - spare check in ``make own_checks`` (every spare unchanged from placement to the final layout); the metal-only ECO of revision 2 (R11) and its refusal test
    * - S-2
      - The first base with spares left the clock pins of the 112 spare flip-flops open, because the insertion tied only pins of signal type, and the spare check, which then read only connected pins, passed it. Sign-off's structure check listed the open pins.

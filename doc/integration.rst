@@ -183,7 +183,10 @@ named ``spare_G_CELL_N``, where ``G`` is the grid column and row
 (``spare_4_2``) or ``extra_N`` for a group that fills a gap, and their tie net
 is ``spare_G_tie``. ``spare_cells.txt`` lists every group's place and the
 cells that no ECO has used yet. Release 1.1 uses two of them, a NOR2 and an
-AO22 of group ``spare_2_5`` beside the TAP, for metal revision 2.
+AO22 of group ``spare_2_5`` beside the TAP, for metal revision 2. A whole
+group lies within 16.4 um of every row point outside the placement
+blockages, and within 19.8 um of the points in the channels between macro
+pairs and in the corridors along the core edges.
 
 A spare is brought into use by moving its inputs from the tie net to the new
 logic and giving its output a new net, with no cell added or moved. The ECO

@@ -341,9 +341,13 @@ metal fix rarely lies on a critical path. The group centres lie on a grid of
 macro or a channel blockage, the group goes on the nearest free pair of rows.
 Further groups are then put at the row point farthest from any group, until no
 row point outside the channels is farther from a group centre than the open
-grid's half diagonal of 13.97 um. This took two further groups, and the
-farthest point is 13.9 um from a group centre, so a whole group lies within
-16.5 um of every point of the standard-cell area.
+grid's half diagonal of 13.97 um, sampling every other row. This took two
+further groups. Measured on every row of the final layout (``make
+spare_reach``), a whole group lies within 16.4 um of every row point outside
+the blockages, but within 19.8 um only of the points in the channels between
+macro pairs and in the corridors along the core edges, which the gap filling
+skipped. The plan's reach of about 15 um is therefore not met there, and
+stands as an open item.
 
 The groups go in after global placement, once the scan chains are stitched.
 Every cell is locked in place, and every input is on the group's tie net. The

@@ -14,9 +14,23 @@ Spare cells
 
 ``flow/spare_cells.tcl`` runs at the end of global placement, after the scan
 chains are stitched. It placed 56 groups (54 on the 9 by 6 grid, 2 filling
-gaps next to macros), 952 cells, 1.7% of the 55,511 placed cells. No row
-point outside the channel blockages lies farther than 13.9 um from a group
-centre (``FLW-0942`` in the global placement log). Detailed placement
+gaps next to macros), 952 cells, 1.7% of the 55,511 placed cells. Sampling
+every other row outside the placement blockages, no point lay farther than
+13.9 um from a group centre (``FLW-0942`` in the global placement log). A
+later measurement on every row of the final layout (``make spare_reach``,
+after the release runs) found the reach short of the plan's about 15 um in
+the blockages, which the gap filling skipped::
+
+   spare reach: all rows, centre: 18.5 um at (81.6, 101.1)
+   spare reach: all rows, whole group: 19.8 um at (81.6, 101.1)
+   spare reach: outside blockages, centre: 14.3 um at (160.7, 61.4)
+   spare reach: outside blockages, whole group: 16.4 um at (160.7, 61.4)
+   spare reach: FAIL a whole group within 19.8 um of every row point, limit 15.0 um
+
+The worst point lies in the channel between two north macros, where hold
+buffers for the macro inputs go. It stands in ``signoff/pending`` as
+``spare_reach``. A next base would put groups in the corridors and at the
+channel mouths. Detailed placement
 legalised the other cells around the locked groups, and the spare check found
 every spare of the placed layout unchanged in the final one::
 
