@@ -1,9 +1,29 @@
 # Lichen-DSEQ build. The tool-specific targets (synthesis, layout,
 # simulation, equivalence) live in tools/tools.mk.
 
+# The core period, in ps, of the speed grade that synthesis and the layout
+# close: the 1.0 GHz grade, which the 900 MHz grade then signs off with room.
+# The constraints stop without it; each sign-off configuration passes its own.
+CORE_PERIOD_PS ?= 1000
+export CORE_PERIOD_PS
+
+# The speed grade that a sign-off, power, IR or four-state target measures:
+# lichen_dseq_1ghz (1.0 GHz) or lichen_dseq (900 MHz, the specification's
+# limits). Both sign off the one ECO layout of release 1.2.
+GRADES = lichen_dseq_1ghz lichen_dseq
+GRADE ?= lichen_dseq_1ghz
+GRADE_CONFIG = signoff/$(GRADE).toml
+GRADE_LIMITS = signoff/$(GRADE).limits.toml
+GRADE_PERIOD_NS = $(if $(filter lichen_dseq_1ghz,$(GRADE)),1.0,$(if $(filter lichen_dseq,$(GRADE)),1.111,$(error unknown GRADE $(GRADE))))
+SIGNOFF_DIR = build/signoff/$(GRADE)
+MBIST_POWER_DIR = build/signoff/$(GRADE)_mbist_power
+IR_RAILS_DIR = build/ir_rails/$(GRADE)
+XPROP_DIR = build/xprop/$(GRADE)
+
 include tools/tools.mk
 
 SIGNOFF_CONFIG = signoff/lichen_dseq.toml
+SIGNOFF_1GHZ_CONFIG = signoff/lichen_dseq_1ghz.toml
 BASE_CONFIG = signoff/lichen_dseq_base.toml
 SIGNOFF_JOBS = 8
 SIGNOFF_FLAGS ?=
@@ -20,6 +40,7 @@ model:
 signoff_function: eco_source
 	signoff run $(BASE_CONFIG) --only lock,design,bench
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_1GHZ_CONFIG) --only lock,design,bench
 
 # constraints and taps on the placed design
 signoff_early: place
@@ -85,9 +106,10 @@ SPARE_REACH_UM = 15
 spare_reach:
 	python3 scripts/spare_reach.py $(SPARE_LEF) $(LAYOUT_DIR)/eco.def $(SPARE_REACH_UM)
 
-# power and IR of the all-macro MBIST run, beside the sign-off run's sustained workload
+# power and IR of the all-macro MBIST run at the grade's clock, beside the
+# grade's sign-off run of the sustained workload
 mbist_power:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only power,ir --out $(MBIST_POWER_DIR) -D power_mode=mbist \
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) --only power,ir --out $(MBIST_POWER_DIR) -D power_mode=mbist \
 		-D power_run=test=mbist -D power_from=mbist_from_ns -D power_to=mbist_to_ns
 
 # the DRC deck on further samples of the die's windows, beside the sign-off run's own
@@ -116,14 +138,16 @@ eco_source:
 	cp -r rtl tb design.json $(ECO_SRC)/
 	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
 	python3 scripts/eco_design.py design.json $(ECO_SRC) $(ECO_DIR)/design.json
+	python3 scripts/eco_design.py design.json $(ECO_SRC) $(ECO_DIR)/design_1ghz.json 1.0
 
 # every level from a clean checkout to GDS, the base and the ECO on it, the
-# hand-off views of the ECO, both sign-off runs and the own checks; the ECO's
-# run goes ahead when the base's fails, and make fails on either
+# hand-off views, both grades' sign-off runs of the ECO layout side by side,
+# then each grade's four-state run, MBIST power and IR; make fails on either
+# grade
 signoff: synth eco_synth final eco views own_checks handoff
-	signoff run $(BASE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); base=$$?; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); eco=$$?; \
-	[ $$base -eq 0 ] && [ $$eco -eq 0 ]
-	$(MAKE) xprop
-	$(MAKE) mbist_power
-	$(MAKE) ir_rails
+	mkdir -p build/signoff
+	signoff run $(SIGNOFF_1GHZ_CONFIG) -j 8 $(SIGNOFF_FLAGS) > build/signoff/lichen_dseq_1ghz.log 2>&1 & fast=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -j 6 $(SIGNOFF_FLAGS) > build/signoff/lichen_dseq.log 2>&1; slow=$$?; \
+	wait $$fast; fast=$$?; cat build/signoff/lichen_dseq_1ghz.log build/signoff/lichen_dseq.log; \
+	[ $$fast -eq 0 ] && [ $$slow -eq 0 ]
+	for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade xprop mbist_power ir_rails || exit 1; done

@@ -1,11 +1,11 @@
-set core_period 1111
-set ring_period 5000
-set tck_period 40000
 set here [file dirname [info script]]
 # the flow reads a copy of this file from its own results folder
 if {![file exists $here/clocks.sdc]} {
   set here [file dirname $::env(SDC_FILE)]
 }
+source $here/grade.sdc
+set ring_period 5000
+set tck_period 40000
 source $here/clocks.sdc
 
 # scan_mode, scan_en and the BIST select stay free, so that one pass of repair sees mission, shift and MBIST paths

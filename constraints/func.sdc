@@ -1,7 +1,7 @@
-set core_period 1111
+set here [file dirname [info script]]
+source $here/grade.sdc
 set ring_period 5000
 set tck_period 40000
-set here [file dirname [info script]]
 source $here/clocks.sdc
 
 # scan off functional mode

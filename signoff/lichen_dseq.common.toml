@@ -1,5 +1,5 @@
-# modes, macros, ports, crossings and power of the block, shared by the base and the
-# metal-only ECO on it
+# modes, macros, ports, crossings and power of the block, shared by the speed
+# grades and by the base and the metal-only ECO on it
 
 # the run whose activity gives power: the sustained workload, or with
 # -D power_run=test=mbist -D power_from=mbist_from_ns -D power_to=mbist_to_ns -D power_mode=mbist
@@ -34,18 +34,22 @@ model = ["tb/models/fakeram_256x64.sv"]
 # the platform view without its power tables, so that power counts the specification's macro load once
 lib = { slow = "build/views/fakeram_256x64.lib", typical = "build/views/fakeram_256x64.lib", fast = "build/views/fakeram_256x64.lib" }
 
-# modes, the first is the main one
+# modes, the first is the main one; func, mbist and tap run core_clk at the
+# speed grade's period, which each configuration sets as core_period_ps
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "$core_period_ps" }
 
 [[mode]]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
+vars = { CORE_PERIOD_PS = "$core_period_ps" }
 
 [[mode]]
 name = "tap"
 sdc = ["constraints/tap.sdc"]
+vars = { CORE_PERIOD_PS = "$core_period_ps" }
 
 [[mode]]
 name = "shift"
