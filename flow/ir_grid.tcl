@@ -12,7 +12,40 @@ source $::env(IR_RC)
 file mkdir $::env(IR_DIR)
 
 set supply 0.7
-array set macro_mw {fakeregfile_128x64 3.0 fakeregfile_64x64 2.0 fakeram_256x64 3.0}
+
+# Each macro's load in mW, from the [power] table of the locked limits of the
+# configuration that is measured (IR_LIMITS): 3 and 2 mW at 900 MHz, 3.34 and
+# 2.23 mW at 1.0 GHz. A macro of the design without a load stops the script.
+proc read_macro_loads { path } {
+  set stream [open $path r]
+  set table ""
+  set loads {}
+  while { [gets $stream line] >= 0 } {
+    set line [string trim $line]
+    if { [regexp {^\[([^]]*)\]$} $line -> name] } {
+      set table $name
+    } elseif { $table eq "power" && [regexp {^macro_mw\.(\S+)\s*=\s*(\S+)$} $line -> macro value] } {
+      if { ![string is double -strict $value] } {
+        close $stream
+        error "ir: unreadable macro load in $path: $line"
+      }
+      dict set loads $macro $value
+    }
+  }
+  close $stream
+  if { [dict size $loads] == 0 } {
+    error "ir: $path gives no macro load"
+  }
+  return $loads
+}
+array set macro_mw [read_macro_loads $::env(IR_LIMITS)]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if { [[$inst getMaster] getType] == "BLOCK" && ![info exists macro_mw($master)] } {
+    error "ir: $::env(IR_LIMITS) gives no load for the macro $master"
+  }
+}
+puts "ir: macro loads from $::env(IR_LIMITS): [lsort -stride 2 [array get macro_mw]] mW"
 
 # M8 and M9 have no resistance in the platform: 0.4 ohm a square at their least width, as in sign-off
 set_layer_rc -layer M8 -resistance 0.01

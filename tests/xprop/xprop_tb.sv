@@ -7,10 +7,20 @@ module xprop_tb;
   localparam int CORE_RESET_CYCLES = 32;
   localparam int RING_RESET_CYCLES = 8;
   localparam realtime TRST_LENGTH = 10.0;
-  localparam realtime CORE_PERIOD = 1.111;
   localparam realtime RING_PERIOD = 5.0;
   localparam realtime TCK_PERIOD = 40.0;
   localparam [4:0] NODE = 5'd3;
+
+  // core_clk runs at the speed grade's period, given as +period_ns (1.111 or 1.0)
+  realtime CORE_PERIOD;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", CORE_PERIOD)) begin
+      $display("xprop FAIL: no +period_ns for core_clk");
+      $finish;
+    end
+    $display("xprop: core_clk period %.3f ns", CORE_PERIOD);
+  end
 
   // clocks
   logic core_clk = 1'b0;
