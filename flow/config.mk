@@ -58,9 +58,11 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 10
-# setup is repaired to 25 ps, so that the routed block keeps margin at sign-off
-export SETUP_SLACK_MARGIN = 25
+# hold is repaired to 20 ps and setup to 60 ps at the 1.0 GHz grade, so that
+# the routed block keeps margin at sign-off (at 10 and 25 ps, a first layout
+# of the 1.0 GHz netlist routed to +43 ps setup and +9.6 ps hold at FF)
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 60
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl

@@ -154,7 +154,7 @@ proc eco_spare { master anchor inputs loads } {
   set box [$best getBBox]
   lappend ::eco_log [format "used %s (%s) at %.3f %.3f um, %.1f um from %s, driving %s" [$best getName] $master \
     [expr {double([$box xMin]) / $::dbu}] [expr {double([$box yMin]) / $::dbu}] [expr {$best_distance / $::dbu}] $anchor \
-    [join [lmap {inst_name pin} $loads { string cat $inst_name / $pin }] " "]]
+    [expr {$loads eq {} ? "[$net getName] for a later spare's input" : [join [lmap {inst_name pin} $loads { string cat $inst_name / $pin }] " "]}]]
   return $best
 }
 

@@ -1,8 +1,10 @@
 # Spare cell groups for metal-only changes after tapeout. A group sits at the
-# centre of each cell of a 9 x 6 grid over the core, or on the nearest free
-# rows where that centre falls on a macro. Every input is tied low, the cells
-# are locked in place, and the tie nets and all but the flip-flops are dont_touch. A
-# dont_touch flip-flop stops the tree builder, so the flip-flops are left free
+# centre of each cell of an 11 x 7 grid over the core, or on the nearest free
+# rows where that centre falls on a macro or its halo. Groups then fill the
+# gaps, the channels and corridors among them, until every row point has a
+# whole group within the plan's reach. Every input is tied low, the cells are
+# locked in place, and the tie nets and all but the flip-flops are dont_touch.
+# A dont_touch flip-flop stops the tree builder, so the flip-flops are left free
 # and are checked unchanged after routing instead.
 
 set ::block [ord::get_db_block]
@@ -10,8 +12,11 @@ set db [ord::get_db]
 set ::dbu [$::block getDbUnitsPerMicron]
 set core [$::block getCoreArea]
 
-set grid_columns 9
-set grid_rows 6
+set grid_columns 11
+set grid_rows 7
+# a whole group within this reach of every row point, in um: the plan's
+# about 15 um, less the sampling step of the check on the final layout
+set reach_um 14.5
 set pitch_x [expr {double([$core dx]) / $grid_columns}]
 set pitch_y [expr {double([$core dy]) / $grid_rows}]
 
@@ -40,8 +45,9 @@ set logic_width [strip_width $::logic_strip]
 set state_width [strip_width $::state_strip]
 set ::group_width [expr {max($logic_width, $state_width)}]
 
-# row segments and what is fixed on them (taps, blockages and groups placed
-# so far), each by the height of its row
+# row segments and what is fixed on them (taps, macro halos and groups placed
+# so far), each by the height of its row; the channels and corridors are soft
+# blockages by now and take groups like any other row
 set ::rows {}
 set ::blockages {}
 foreach row [$::block getRows] {
@@ -70,9 +76,11 @@ foreach inst [$::block getInsts] {
   }
 }
 foreach blockage [$::block getBlockages] {
+  if { [$blockage isSoft] } {
+    continue
+  }
   set box [$blockage getBBox]
   mark [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-  lappend ::blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
 # orientation of the row segment that holds [x_low, x_low + width) free at height y, or nothing
@@ -175,37 +183,42 @@ proc add_group { group target_x target_y } {
   lappend ::groups [list $group [expr {$x_low + $::group_width / 2.0}] [expr {$y + $::row_height}]]
 }
 
-# the sampled point of the rows outside the channel blockages farthest from
-# the centre of its nearest group, every 1 um along every other row
+# Reach of a group from a row point: the distance to its farthest corner,
+# as the reach check on the final layout measures it. Every row's middle is
+# sampled every 1 um, and each point keeps its distance to the nearest group.
+set ::points {}
+foreach y $::rows {
+  foreach segment [dict get $::segments $y] {
+    lassign $segment x0 x1
+    for { set x $x0 } { $x <= $x1 } { incr x $::dbu } {
+      lappend ::points $x [expr {$y + $::row_height / 2.0}]
+    }
+  }
+}
+set ::reach [lrepeat [expr {[llength $::points] / 2}] 1e30]
+
+proc cover { group_x group_y } {
+  set half_x [expr {$::group_width / 2.0}]
+  set half_y [expr {double($::row_height)}]
+  set i 0
+  set next {}
+  foreach {x y} $::points {
+    set distance [expr {hypot(abs($x - $group_x) + $half_x, abs($y - $group_y) + $half_y)}]
+    lappend next [expr {min($distance, [lindex $::reach $i])}]
+    incr i
+  }
+  set ::reach $next
+}
+
 proc farthest_point { } {
   set worst {0 0 0}
-  foreach y $::rows {
-    if { ($y - [lindex $::rows 0]) % (2 * $::row_height) != 0 } {
-      continue
+  set i 0
+  foreach {x y} $::points {
+    set distance [lindex $::reach $i]
+    if { $distance > [lindex $worst 0] } {
+      set worst [list $distance $x $y]
     }
-    foreach segment [dict get $::segments $y] {
-      lassign $segment x0 x1
-      for { set x $x0 } { $x <= $x1 } { incr x $::dbu } {
-        set open 1
-        foreach box $::blockages {
-          lassign $box bx0 by0 bx1 by1
-          if { $x >= $bx0 && $x <= $bx1 && $y >= $by0 && $y < $by1 } {
-            set open 0
-          }
-        }
-        if { !$open } {
-          continue
-        }
-        set nearest 1e30
-        foreach group $::groups {
-          lassign $group name group_x group_y
-          set nearest [expr {min($nearest, hypot($x - $group_x, $y - $group_y))}]
-        }
-        if { $nearest > [lindex $worst 0] } {
-          set worst [list $nearest $x $y]
-        }
-      }
-    }
+    incr i
   }
   return $worst
 }
@@ -217,21 +230,31 @@ for { set row 0 } { $row < $grid_rows } { incr row } {
     add_group ${column}_${row} [expr {[$core xMin] + ($column + 0.5) * $pitch_x}] [expr {[$core yMin] + ($row + 0.5) * $pitch_y}]
   }
 }
+foreach group $::groups {
+  cover [lindex $group 1] [lindex $group 2]
+}
 
-# Groups pushed off macros leave gaps, which get groups of their own until no
-# point is farther from a group centre than the open grid allows.
-set limit [expr {hypot($pitch_x, $pitch_y) / 2.0}]
+# Groups pushed off macros leave gaps, and channels and corridors lie between
+# grid points: the farthest row point gets a group of its own until every
+# point lies within the reach.
+set limit [expr {$reach_um * $::dbu}]
 set extra 0
 while { 1 } {
   lassign [farthest_point] worst worst_x worst_y
-  if { $worst <= $limit || $extra == 12 } {
+  if { $worst <= $limit } {
     break
   }
+  if { $extra == 40 } {
+    utl::error FLW 943 [format "spare cells: %d groups filling gaps leave a row point at (%.1f, %.1f) %.1f um from a whole group" \
+      $extra [expr {$worst_x / $::dbu}] [expr {$worst_y / $::dbu}] [expr {$worst / $::dbu}]]
+  }
   add_group extra_$extra $worst_x $worst_y
+  lassign [lindex $::groups end] name group_x group_y
+  cover $group_x $group_y
   incr extra
 }
 global_connect
 
-utl::info FLW 942 [format "spare cells: %d groups (%d on the grid, %d filling gaps), %d cells, group %.2f x %.2f um, pitch %.2f x %.2f um, farthest row point %.1f um from a group centre" \
+utl::info FLW 942 [format "spare cells: %d groups (%d on the grid, %d filling gaps), %d cells, group %.2f x %.2f um, pitch %.2f x %.2f um, farthest row point %.1f um from a whole group" \
   [llength $::groups] [expr {[llength $::groups] - $extra}] $extra [llength $::spare_cells] [expr {double($::group_width) / $::dbu}] \
   [expr {2.0 * $::row_height / $::dbu}] [expr {$pitch_x / $::dbu}] [expr {$pitch_y / $::dbu}] [expr {$worst / $::dbu}]]
