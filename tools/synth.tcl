@@ -42,14 +42,15 @@ if {$sdc ne ""} {
   read_sdc -read_dir /opt/signoff $sdc
 } else {
   set clock_port [lindex [get_ports {clk ring_clk tck}] 0]
-  create_clock -name unit_clk -period 1111 $clock_port
+  create_clock -name unit_clk -period $::env(CORE_PERIOD_PS) $clock_port
   set_clock_uncertainty -setup 35 [all_clocks]
   set_timing_derate -late 1.05 -cell_delay
   set_input_delay -clock unit_clk 222 [delete_from_list [all_inputs] $clock_port]
   set_output_delay -clock unit_clk 222 [all_outputs]
 }
 
-set effort medium
+# high effort: at medium the 1.0 GHz grade's estimate missed the clock by 245 ps, at high by 25 ps
+set effort high
 if {[info exists ::env(SYNTH_EFFORT)]} { set effort $::env(SYNTH_EFFORT) }
 synthesize -effort $effort -stages $out/stages -removed $out/removed.txt
 

@@ -30,7 +30,7 @@ SYNTH_STAMP = $(SYNTH_DIR)/inputs.sha256
 
 $(SYNTH_STAMP): FORCE
 	@mkdir -p $(SYNTH_DIR)
-	@cat $(SYNTH_INPUTS) | sha256sum > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ cat $(SYNTH_INPUTS); echo "core period $(CORE_PERIOD_PS) ps"; } | sha256sum > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 FORCE:
 
@@ -46,7 +46,8 @@ ECO_SYNTH_STAMP = $(ECO_SYNTH_DIR)/inputs.sha256
 
 $(ECO_SYNTH_STAMP): FORCE
 	@mkdir -p $(ECO_SYNTH_DIR)
-	@cat $(sort $(wildcard build/eco/src/rtl/*)) $(sort $(wildcard constraints/*.sdc)) tools/synth.tcl | sha256sum > $@.new; \
+	@{ cat $(sort $(wildcard build/eco/src/rtl/*)) $(sort $(wildcard constraints/*.sdc)) tools/synth.tcl; \
+		echo "core period $(CORE_PERIOD_PS) ps"; } | sha256sum > $@.new; \
 		if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_SYNTH_STAMP)
@@ -186,8 +187,15 @@ LAYOUT_FINAL_TCL = flow/final_pre.tcl
 	layout_picture layout_report
 
 # the netlist and constraints read into the database; synthesis is run by its own target, never from here
+# the core period that the layout closes, kept beside the databases so that a
+# change of grade redoes every stage
+LAYOUT_PERIOD_STAMP = $(LAYOUT_DIR)/core_period.txt
+
 layout_netlist:
-	@$(call layout_stage,1_synth,$(LAYOUT_NETLIST) $(LAYOUT_SDC_FILES) flow/config.mk,\
+	@mkdir -p $(LAYOUT_DIR); echo "core period $(CORE_PERIOD_PS) ps" > $(LAYOUT_PERIOD_STAMP).new; \
+		if cmp -s $(LAYOUT_PERIOD_STAMP).new $(LAYOUT_PERIOD_STAMP); then rm $(LAYOUT_PERIOD_STAMP).new; \
+		else mv $(LAYOUT_PERIOD_STAMP).new $(LAYOUT_PERIOD_STAMP); fi
+	@$(call layout_stage,1_synth,$(LAYOUT_NETLIST) $(LAYOUT_SDC_FILES) flow/config.mk $(LAYOUT_PERIOD_STAMP),\
 		cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v && cp $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc \
 		&& $(LAYOUT_ORFS) do-1_synth,)
 
@@ -221,19 +229,17 @@ final: route
 # drop analysis of the final layout read 34% where laypnr's read 1.6%.
 floorplan_ir: floorplan
 	LEF_FILES="$(LAYOUT_LEFS)" LIB_FILES="$(LAYOUT_TYPICAL_LIB)" IR_DEF=$(LAYOUT_DIR)/floorplan.def \
-	IR_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl IR_DIR=$(LAYOUT_DIR)/ir \
+	IR_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl IR_DIR=$(LAYOUT_DIR)/ir IR_LIMITS=$(GRADE_LIMITS) \
 	$(LAYPNR) -threads 4 -exit flow/ir_floorplan.tcl | tee $(LAYOUT_DIR)/ir_floorplan.log | grep '^ir'
 
 # static IR of each rail on the final layout at 1.25 times the heavier of the
-# sustained workload and the MBIST run, from their sign-off power tables
-SIGNOFF_DIR ?= build/signoff/lichen_dseq
-MBIST_POWER_DIR ?= build/signoff/lichen_dseq_mbist_power
-IR_RAILS_DIR ?= build/ir_rails
+# sustained workload and the MBIST run, from the power tables of the grade's
+# sign-off runs, with the macro loads of the grade's locked limits
 
 ir_rails:
 	mkdir -p $(IR_RAILS_DIR)
 	LEF_FILES="$(LAYOUT_LEFS)" LIB_FILES="$(LAYOUT_TYPICAL_LIB)" IR_DEF=$(LAYOUT_DIR)/eco.def \
-	IR_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl IR_DIR=$(IR_RAILS_DIR) \
+	IR_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl IR_DIR=$(IR_RAILS_DIR) IR_LIMITS=$(GRADE_LIMITS) \
 	IR_LOADS="workload $(SIGNOFF_DIR)/power/instances.tsv mbist $(MBIST_POWER_DIR)/power/instances.tsv" \
 	$(LAYPNR) -threads 4 -exit scripts/ir_rails.tcl > $(IR_RAILS_DIR)/ir_rails.log 2>&1; \
 	status=$$?; grep '^ir\|^FIGURE' $(IR_RAILS_DIR)/ir_rails.log; exit $$status
@@ -293,7 +299,7 @@ ECO_RADIUS_UM ?= 15
 ECO_LOG ?= $(LAYOUT_DIR)/eco.log
 ECO_STAGE = ECO_DB=$(LAYOUT_RESULTS)/6_final.odb ECO_ROUTING_HOOK=tools/eco_net_layers.tcl ECO_TOP_LAYER=$(ECO_TOP_LAYER) ECO_RADIUS_UM=$(ECO_RADIUS_UM) OR_SEED=1
 
-.PHONY: eco eco_stage eco_refusal
+.PHONY: eco eco_stage eco_refusal eco_stale
 
 ECO_INPUTS = $(LAYOUT_RESULTS)/6_final.sha256 flow/eco.tcl $(ECO_CHANGE) tools/eco_net_layers.tcl scripts/eco_report.py
 
@@ -335,6 +341,23 @@ eco_refusal: final
 		echo "eco refusal FAIL: exit $$status"; exit 1; \
 	fi
 
+# Release 1.1's change script names the nets of its own base. On this base
+# the master checks must stop it before it changes anything, and it must
+# write no database.
+ECO_STALE_DIR = build/eco/stale
+
+eco_stale: final
+	rm -rf $(ECO_STALE_DIR) && mkdir -p $(ECO_STALE_DIR)
+	$(ECO_STAGE) ECO_CHANGE=tests/eco/stale_names.tcl ECO_RESULT=$(ECO_STALE_DIR)/6_1_fill.odb \
+		ECO_DRC_REPORT=$(ECO_STALE_DIR)/eco_drc.rpt $(LAYPNR) -threads 4 -exit flow/eco.tcl > $(ECO_STALE_DIR)/eco.log 2>&1; \
+	status=$$?; grep -E 'FLW-095[0-3]' $(ECO_STALE_DIR)/eco.log; \
+	if [ $$status -ne 0 ] && grep -q -E 'FLW-095[0-3]' $(ECO_STALE_DIR)/eco.log && ! grep -q 'FLW-0958' $(ECO_STALE_DIR)/eco.log \
+		&& [ ! -e $(ECO_STALE_DIR)/6_1_fill.odb ]; then \
+		echo "eco stale names PASS: the master checks stopped the old change and no database was written"; \
+	else \
+		echo "eco stale names FAIL: exit $$status"; exit 1; \
+	fi
+
 # ---- scan shift simulation ----
 
 # every chain of the final netlist in shift mode, against the chain description
@@ -372,7 +395,7 @@ xprop:
 	tclsh tests/scan/kit_models.tcl $(XPROP_NETLIST) $(XPROP_DIR)/cell_models.v $(XPROP_DIR)/kit_models.v $(SLOW_CELL_LIBS)
 	$(POPPY) sim -nospecify --threads 4 --build-threads 4 $(SCAN_MACRO_MODELS) $(XPROP_DIR)/cell_models.v \
 		$(XPROP_DIR)/kit_models.v $(XPROP_NETLIST) tests/xprop/xprop_tb.sv \
-		--top xprop_tb > $(XPROP_DIR)/xprop.log 2>&1; \
+		--top xprop_tb +period_ns=$(GRADE_PERIOD_NS) > $(XPROP_DIR)/xprop.log 2>&1; \
 	status=$$?; grep -q '^xprop PASS' $(XPROP_DIR)/xprop.log || status=1; \
 	grep -iE 'xprop|error|fatal' $(XPROP_DIR)/xprop.log | head -60; exit $$status
 
@@ -380,6 +403,8 @@ xprop:
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_MODES = func mbist tap shift capture
+# constraints and timing views for each speed grade: core period in ps and folder
+HANDOFF_GRADES = 1000:grade_1ghz 1111:grade_900mhz
 HANDOFF_RESULTS ?= $(ECO_RESULTS)
 HANDOFF_DEF ?= $(LAYOUT_DIR)/eco.def
 HANDOFF_VIEW = LEF_FILES="$(LAYOUT_LEFS)" VIEW_DEF=$(HANDOFF_DEF) $(LAYPNR) -threads 4 -exit \
@@ -390,23 +415,27 @@ HANDOFF_VIEW = LEF_FILES="$(LAYOUT_LEFS)" VIEW_DEF=$(HANDOFF_DEF) $(LAYPNR) -thr
 # GDS, netlist and parasitics as the layout wrote them; LEF, constraints and
 # timing views from the final DEF, a corner or a mode a session
 handoff: eco
-	mkdir -p $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/spef
+	rm -rf $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/lib && mkdir -p $(HANDOFF_DIR)/spef
 	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_DIR)/lichen_dseq.gds
 	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF_DIR)/lichen_dseq.v
 	cp $(HANDOFF_RESULTS)/report_slow.spef $(HANDOFF_DIR)/spef/lichen_dseq_slow.spef
 	cp $(HANDOFF_RESULTS)/report_fast.spef $(HANDOFF_DIR)/spef/lichen_dseq_fast.spef
 	VIEW=abstract VIEW_FILE=$(HANDOFF_DIR)/lichen_dseq.lef LIB_FILES="$(LAYOUT_SLOW_LIBS)" \
 		$(HANDOFF_VIEW) > $(HANDOFF_DIR)/abstract.log 2>&1
-	for mode in $(HANDOFF_MODES); do \
-		VIEW=sdc VIEW_SDC=constraints/$$mode.sdc VIEW_SPEF=$(HANDOFF_DIR)/spef/lichen_dseq_slow.spef \
-		VIEW_FILE=$(HANDOFF_DIR)/sdc/lichen_dseq_$$mode.sdc LIB_FILES="$(LAYOUT_SLOW_LIBS)" \
-		$(HANDOFF_VIEW) > $(HANDOFF_DIR)/sdc/$$mode.log 2>&1 || exit 1; \
+	for grade in $(HANDOFF_GRADES); do \
+		period=$${grade%%:*}; name=$${grade#*:}; sdc=$(HANDOFF_DIR)/sdc/$$name; lib=$(HANDOFF_DIR)/lib/$$name; \
+		mkdir -p $$sdc $$lib; \
+		for mode in $(HANDOFF_MODES); do \
+			CORE_PERIOD_PS=$$period VIEW=sdc VIEW_SDC=constraints/$$mode.sdc VIEW_SPEF=$(HANDOFF_DIR)/spef/lichen_dseq_slow.spef \
+			VIEW_FILE=$$sdc/lichen_dseq_$$mode.sdc LIB_FILES="$(LAYOUT_SLOW_LIBS)" \
+			$(HANDOFF_VIEW) > $$sdc/$$mode.log 2>&1 || exit 1; \
+		done; \
+		VIEW=liberty VIEW_SDC=$$sdc/lichen_dseq_func.sdc VIEW_SPEF=$(HANDOFF_DIR)/spef/lichen_dseq_slow.spef \
+			VIEW_FILE=$$lib/lichen_dseq_slow.lib LIB_FILES="$(LAYOUT_SLOW_LIBS)" \
+			$(HANDOFF_VIEW) > $$lib/slow.log 2>&1 || exit 1; \
+		VIEW=liberty VIEW_SDC=$$sdc/lichen_dseq_func.sdc VIEW_SPEF=$(HANDOFF_DIR)/spef/lichen_dseq_fast.spef \
+			VIEW_FILE=$$lib/lichen_dseq_fast.lib LIB_FILES="$(FAST_CELL_LIBS) $(MACRO_LIBS)" \
+			$(HANDOFF_VIEW) > $$lib/fast.log 2>&1 || exit 1; \
 	done
-	VIEW=liberty VIEW_SDC=$(HANDOFF_DIR)/sdc/lichen_dseq_func.sdc VIEW_SPEF=$(HANDOFF_DIR)/spef/lichen_dseq_slow.spef \
-		VIEW_FILE=$(HANDOFF_DIR)/lib/lichen_dseq_slow.lib LIB_FILES="$(LAYOUT_SLOW_LIBS)" \
-		$(HANDOFF_VIEW) > $(HANDOFF_DIR)/lib/slow.log 2>&1
-	VIEW=liberty VIEW_SDC=$(HANDOFF_DIR)/sdc/lichen_dseq_func.sdc VIEW_SPEF=$(HANDOFF_DIR)/spef/lichen_dseq_fast.spef \
-		VIEW_FILE=$(HANDOFF_DIR)/lib/lichen_dseq_fast.lib LIB_FILES="$(FAST_CELL_LIBS) $(MACRO_LIBS)" \
-		$(HANDOFF_VIEW) > $(HANDOFF_DIR)/lib/fast.log 2>&1
-	grep -h '^view' $(HANDOFF_DIR)/abstract.log $(HANDOFF_DIR)/sdc/*.log $(HANDOFF_DIR)/lib/*.log
+	grep -h '^view' $(HANDOFF_DIR)/abstract.log $(HANDOFF_DIR)/sdc/*/*.log $(HANDOFF_DIR)/lib/*/*.log
 
