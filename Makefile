@@ -28,7 +28,7 @@ BASE_CONFIG = signoff/lichen_dseq_base.toml
 SIGNOFF_JOBS = 8
 SIGNOFF_FLAGS ?=
 
-.PHONY: all model signoff signoff_early signoff_function views own_checks spare_check spare_reach scan_chains test_doc vt_share mbist_power drc_seeds eco_source
+.PHONY: all model signoff signoff_early signoff_function views own_checks hold_buffers spare_check spare_reach scan_chains test_doc vt_share mbist_power drc_seeds eco_source
 
 all: place
 
@@ -79,16 +79,20 @@ vt_share:
 		> $(HANDOFF_DIR)/vt_share.log 2>&1; status=$$?; grep '^vt\|^FIGURE' $(HANDOFF_DIR)/vt_share.log; exit $$status
 
 # the project's own checks: clock insertion and skew at both corners of the
-# base and of the ECO, the spare cells of both, the ECO stage's refusal, and
-# scan chains and shift, the test document, Vt share and utilization of the ECO
+# base and of the ECO, the spare cells of both and their reach, the ECO
+# stage's refusal and its stale-name test, and scan chains and shift, the
+# test document, Vt share and utilization of the ECO, and the hold buffers
 own_checks: eco
 	$(MAKE) layout_report REPORT_STAGE=final
 	$(MAKE) layout_report REPORT_STAGE=eco
 	$(MAKE) spare_check
+	$(MAKE) spare_reach
 	$(MAKE) eco_refusal
+	$(MAKE) eco_stale
 	$(MAKE) scan_sim
 	$(MAKE) test_doc
 	$(MAKE) vt_share
+	$(MAKE) hold_buffers
 
 # spare cells from placement to the base's final layout, and to the ECO's
 SPARE_LEF = $(LAYOUT_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef
@@ -100,11 +104,17 @@ spare_check:
 	python3 scripts/spare_list.py $(LAYOUT_DIR)/eco.def $(LAYOUT_DIR)/eco_report.txt > $(HANDOFF_DIR)/spare_cells.txt
 
 # how far the standard-cell rows lie from the nearest spare group, against the
-# plan's reach of about 15 um; listed in signoff/pending while it fails
+# plan's reach of about 15 um
 SPARE_REACH_UM = 15
 
 spare_reach:
 	python3 scripts/spare_reach.py $(SPARE_LEF) $(LAYOUT_DIR)/eco.def $(SPARE_REACH_UM)
+
+# the hold buffers of the base's final layout: count, cells, the units and
+# pins they serve, and where they sit
+hold_buffers:
+	mkdir -p $(HANDOFF_DIR)
+	python3 scripts/hold_buffer_map.py $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v | tee $(HANDOFF_DIR)/hold_buffers.txt
 
 # power and IR of the all-macro MBIST run at the grade's clock, beside the
 # grade's sign-off run of the sustained workload

@@ -110,10 +110,12 @@ from = ["u_ring_node.req", "u_session_params.ack", "u_session_params.alive", "u_
 reason = "ring request and core acknowledge of the four-phase handshake, core out of reset, MBIST start, lock and done, each a single flop into a two-flop synchronizer"
 
 # In MBIST the core refuses every ring access, so the session registers
-# never take the ring's words there.
+# never take the ring's words there. The address reaches no core register in
+# mbist mode in the netlist of release 1.2 (the lock's case value stops it),
+# so only the data crosses there.
 [[crossing]]
 scheme = "static"
-from = ["u_ring_node.access_addr", "u_ring_node.access_data"]
+from = ["u_ring_node.access_data"]
 modes = ["mbist"]
 reason = "with MBIST locked the core answers every ring access with an error and writes no register"
 
