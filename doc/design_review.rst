@@ -160,3 +160,37 @@ Bench runs are named by their plusargs.
      - minor
      - Every input but the supplies is tied. The spare check reads each master's inputs from the cell LEF and fails on an open one.
      - spare check (fails with 112 faults on that base); structure check of both sign-off runs
+
+Release 1.2 adds the 1.0 GHz speed grade on a new base. Its plan (the speed
+grades section of the design plan, the interface specification's speed
+grades and the sign-off configurations) was reviewed in the same way.
+
+.. list-table:: Review for release 1.2
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-1
+     - Both grades took their modes from one shared file whose ``func``, ``mbist`` and ``tap`` constraints set the core period to 1,111 ps. Kept so, the 1.0 GHz limits fail their constraint check; set to 1,000 ps, the 900 MHz run times at 1.0 GHz while its bench runs at 1.111 ns, its power check fails, and a miss at 1.0 GHz also fails the 900 MHz grade.
+     - serious
+     - ``constraints/grade.sdc`` takes the period from ``CORE_PERIOD_PS`` and stops without it. Each configuration passes its own (1,111 ps in ``signoff/lichen_dseq.toml`` and the base's, 1,000 ps in ``signoff/lichen_dseq_1ghz.toml``), and the 1.0 GHz configuration has its own design description with ``core_clk`` at 1.0 ns, so that its bench, gate simulation and power run at 1.0 GHz.
+     - the ``sdc`` check of both sign-off runs of R13, each at its own period; the power report of each run, which names its period
+   * - SG-2
+     - The bench is held unchanged with an open-items row ``*``. Copied with its open list, it gives the block two open lists, and every sign-off run stops with an error.
+     - serious
+     - The locked files are copied without their open list (``rsync -rl --exclude pending``). The block keeps one list, ``signoff/pending``; release bars still refuse an open row.
+     - the ``lock`` check of both configurations and in CI, with ``tb/pending`` absent
+   * - SG-3
+     - The IR check at 1.25 times the load took the macro loads of 3 and 2 mW as constants and read the 900 MHz power run. At 1.0 GHz the macros draw 37.6 mW at 1.25 times, where the check would count 33.75 mW, about 0.15 points of drop too low.
+     - serious
+     - The IR scripts read each macro's load from the ``[power]`` table of the locked limits of the configuration that they measure, and stop on a macro without one; ``make ir_rails`` takes that grade's own power runs.
+     - ``make ir_rails GRADE=lichen_dseq_1ghz`` in ``make signoff`` (R13: 37.6 mW in the macros at 1.25 times the load); fails on a limits file without the 64x64 load
+   * - SG-P
+     - The plan for 1.0 GHz: release 1.1's layout misses setup at 1,000 ps by 60.3 ps over at least 410 endpoints in six units, so a fix of the worst path alone leaves about -50 ps elsewhere.
+     - serious
+     - Fixes in order of cost in the plan's speed grades section. Synthesis at 1.0 ns with high effort and repair margins of 60 ps (setup) and 20 ps (hold) closed the layout; SLVT in the repair was measured (+5 ps) and not adopted; the macro clock, a placement region and an RTL retime were not needed.
+     - the layouts of the plan's table; sign-off of the 1.0 GHz grade in R13

@@ -9,6 +9,40 @@ completions for the host. This document gives everything that is visible at
 the ports and registers. It is the reference for the testbench and for the
 reference model.
 
+Speed grades
+------------
+
+The block is sold in two speed grades, made from one layout. They behave the
+same at every port, cycle for cycle; only the period of ``core_clk`` differs.
+
+.. list-table:: Speed grades
+   :header-rows: 1
+
+   * - 
+     - 900 MHz grade
+     - 1.0 GHz grade
+   * - ``core_clk`` period in ``func``, ``mbist`` and ``tap``
+     - 1.111 ns
+     - 1.0 ns
+   * - MBIST run, at the grade's ``core_clk``
+     - at most 2,566 core cycles, 2.85 us
+     - at most 2,566 core cycles, 2.57 us
+   * - ``tck`` period (section Test access port)
+     - 40 ns
+     - 40 ns
+   * - ``ring_clk``; scan shift and capture
+     - 5 ns; 10 ns
+     - 5 ns; 10 ns
+   * - port budgets of the neighbouring blocks
+     - as in the plan's budgets
+     - the same values in ns
+   * - macro load for power and IR, each 128x64 or 256x64 macro, each 64x64 macro
+     - 3 mW, 2 mW (27 mW for all 11)
+     - 3.34 mW, 2.23 mW (30.1 mW for all 11)
+
+The power of each grade is its own sign-off run of the sustained workload at
+the grade's ``core_clk`` (see the integration notes, section Speed grades).
+
 Ports
 -----
 
@@ -29,7 +63,7 @@ is driven by a flip-flop.
      - in
      - 1
      - 
-     - core clock, 900 MHz
+     - core clock, 900 MHz or 1.0 GHz by speed grade
    * - ``core_rst_n``
      - in
      - 1
@@ -686,7 +720,7 @@ a synchronizer and shows the fail bits and ``cycles`` only once it sees
 ``done``, so a read that sees ``done`` also sees the final figures.
 
 The sequence below gives ``tck`` edges at 25 MHz and ``core_clk`` edges at
-900 MHz. Core edges are counted from the first rising edge of ``core_clk``
+900 MHz; at 1.0 GHz the counts of edges are the same. Core edges are counted from the first rising edge of ``core_clk``
 that samples ``start`` high (edge 1), which comes within two core cycles of
 the rise of ``start``.
 
@@ -707,7 +741,7 @@ the rise of ``start``.
 #. The March takes the 2,560 cycles from edge 3 to edge 2,563. The last
    read is checked at edge 2,564, when ``cycles`` stops at 2,561, and
    ``done`` rises at edge 2,565. ``done`` therefore comes at most 2,566 core cycles
-   (2.85 us) after ``start`` rises.
+   (2.85 us at 900 MHz, 2.57 us at 1.0 GHz) after ``start`` rises.
 #. The TAP's two-flop synchronizer on ``tck`` passes ``done`` within four
    ``tck`` cycles. A Capture-DR of MBIST_STATUS at least 76 rising ``tck``
    edges after the edge that set ``start`` therefore sees ``done``. For

@@ -205,7 +205,7 @@ Clocks, resets and modes
      - Period
      - Domain
    * - ``core_clk``
-     - 1.111 ns
+     - 1.111 ns (900 MHz grade), 1.0 ns (1.0 GHz grade)
      - pipelines, queues, segmenter, status sequencer, session registers, MBIST
    * - ``ring_clk``
      - 5.0 ns
@@ -230,7 +230,7 @@ count held stable before done rises.
      - Clocks
      - Settings
    * - ``func``
-     - core 1.111 ns, ring 5 ns, tck 40 ns, asynchronous
+     - core 1.111 ns or 1.0 ns by grade, ring 5 ns, tck 40 ns, asynchronous
      - ``scan_mode`` 0, ``scan_en`` 0, BIST select 0
    * - ``mbist``
      - as ``func``
@@ -244,6 +244,106 @@ count held stable before done rises.
    * - ``capture``
      - all three at 10 ns, one phase
      - ``scan_mode`` 1, ``scan_en`` 0
+
+Speed grades
+------------
+
+One layout is sold in two speed grades, which differ only in the period of
+``core_clk`` in the ``func``, ``mbist`` and ``tap`` modes (see the interface
+specification, section Speed grades). The 900 MHz grade keeps the
+specification's limits; the 1.0 GHz grade has its own locked limits with
+``core_clk`` at 1.0 ns, the port budgets kept in ns and the macro loads scaled
+to 3.34 and 2.23 mW. The constraints are one set: ``constraints/grade.sdc``
+takes the period from ``CORE_PERIOD_PS``, which each sign-off configuration
+passes (1,111 or 1,000 ps) and which the Makefile sets to 1,000 ps for
+synthesis and layout. The layout is closed at 1.0 GHz and signed off at both
+periods.
+
+Release 1.1's layout timed at 1,000 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed base of release 1.1 (run R10), timed at SS with the layout flow's
+extraction and ``constraints/func.sdc`` at 1,000 ps, misses setup by 60.3 ps
+with a total negative slack of 6.94 ns over at least 410 endpoints. The
+``mbist`` and ``tap`` modes give the same worst path; ``mbist`` has 230
+failing endpoints, all of them paths that ``func`` shares (the MBIST
+controller's own paths do not fail). The failing path groups, worst first:
+
+.. list-table:: Path groups of release 1.1's layout at 1,000 ps (SS, ``func``)
+   :header-rows: 1
+
+   * - Group
+     - Worst slack
+     - Cause
+   * - macro read advance: ``u_bm0_lo``, ``u_bm0_hi``, ``u_bm1_lo``, ``u_bm1_hi`` to ``e3_ws``, ``e3_push_cpl``, ``e3_free``, ``e3_end``, ``e3_bm`` of both pipelines (about 110 endpoints)
+     - -60.3 ps
+     - the bitmap read (about 240 ps in the typical-only view under the doubled derate), then the search for the first clear bit and the window advance in 22 cells; run R08 found the macro clocked 73 ps after its capture register
+   * - pipeline 0 forwarding: ``u_pipe0.e4_tag`` to ``e2_read_r2t``, ``e2_read_datain``, ``e2_read_first_pdu``
+     - -59.7 ps
+     - the tag compare of the write-back stage (XOR2, NOR2, AND4), then a chain of 20 majority cells of a compare, into the read select: 34 cells
+   * - ring register decode: ``u_ring_node.access_addr`` to ``u_session_params`` counters and ``answer_data`` (about 60 endpoints)
+     - -53.4 ps
+     - a crossing from ``ring_clk``, bounded by one core period in the crossing constraints: the held address is decoded into the counter's update in 13 cells and 8 buffers
+   * - pipeline range checks: ``u_pipe1.e1_ev`` and ``u_pipe0.e1_ev`` to ``e2_ahead_first_pdu``, ``e2_ahead_in_burst``, ``e2_open_r2t``
+     - -49.6 ps
+     - a full adder and a chain of 13 majority cells of an offset compare, then the burst select: 25 cells
+   * - R2T queue and segmenter: ``u_r2t_queue`` head and ``u_queue0.rd_ptr`` to ``u_segmenter.cur_last_length``; ``u_segmenter.cur_tlog`` to ``cur_offset``
+     - -48.1 ps
+     - the end-tag compare and head select in 22 cells; the queue read and the segmenter's length select in 19
+   * - ``cpl_ready`` input to ``u_status_seq.spare_count``
+     - -45.4 ps
+     - the port budget of 610 ps leaves 355 ps in the block at 1.0 GHz, ahead of a count update
+   * - state macro read: ``u_st1_hi`` to ``u_pipe1.e2_read_first_pdu``
+     - -37.4 ps
+     - a state read and the read-stage merge
+   * - status sequencer: queue read pointers to ``in_ring``, the completion ring's enable and the window clock-gate enables (about 100 endpoints)
+     - -35.0 ps
+     - the queue select and window compare in 15 cells, into a clock gate's enable
+   * - others: ``u_pool1.free_mask``, ``u_tx_arbiter`` output
+     - -10.1 ps
+     - find-first and arbitration
+
+Fixes in order of cost
+~~~~~~~~~~~~~~~~~~~~~~
+
+Since the failing groups span six units, a fix has to act on all of them; a
+local change to the worst path alone would leave -50 ps elsewhere.
+
+.. list-table:: Fixes for the 1.0 GHz grade, cheapest first
+   :header-rows: 1
+
+   * - Fix
+     - Cost
+     - Expected gain
+     - Outcome
+   * - synthesis against the 1.0 ns clock at high effort (release 1.1 was synthesized at 1.111 ns, medium effort)
+     - none in the RTL; one synthesis
+     - the estimate of synthesis moved from 245 ps short (1.0 ns, medium) to 25 ps short (1.0 ns, high), with 936 fewer cells than at 1.111 ns
+     - adopted: with the flow's old margins the first layout routed to +42.9 ps setup at SS in the flow's report
+   * - repair margins of 60 ps for setup and 20 ps for hold
+     - hold buffers, a few hundred upsized cells
+     - about 20 ps of setup, and hold up from 9.6 ps at FF
+     - adopted: +61.5 ps setup at SS and +17.0 ps hold at FF in the flow's report
+   * - SLVT cells available to the repair, within the 28% allowed
+     - the leakage of each SLVT cell, above that of LVT
+     - faster cells on the repaired paths, without moving any cell
+     - measured, not adopted: +66.5 ps setup with 2,169 SLVT cells (3.8%), 5 ps more than without, and hold at FF 3 ps lower
+   * - an earlier clock for the bitmap macros: their clock buffer driven one tree level higher, with hold buffers on their inputs
+     - hold buffers on the macro inputs, whose hold is about +27 ps at FF (R08)
+     - about 45 ps on the macro read advance only (R08), none on the other groups
+     - not needed
+   * - a placement region for the advance logic near the bitmap channel
+     - a fence and its legalisation
+     - part of the wire delay of the macro read advance only
+     - not needed
+   * - an RTL retime of the window advance (a register after the bitmap read)
+     - a cycle of the pipeline, which the bench's cycle counts forbid unless hidden
+     - the whole read in a cycle of its own
+     - not needed; no RTL change
+
+The layout of release 1.2 therefore uses the release 1.0 RTL unchanged, a
+fresh synthesis at 1.0 ns and the repair margins above. Its sign-off figures
+are in run R13.
 
 Test
 ----
@@ -298,8 +398,9 @@ Spare cells
 -----------
 
 Spare cells let a fix after tapeout be made in the metal layers alone. They
-are placed in 56 groups of 17 cells, 952 cells in all, which is 1.75% of the
-placed cells. Each group is two rows high and 5.08 um wide.
+are placed in 77 groups of 17 cells, 1,309 cells in all, which is 2.3% of the
+56,382 cells of the final layout (taps, fill and macros aside). Each group is
+two rows high and 5.08 um wide.
 
 .. list-table:: One spare group
    :header-rows: 1
@@ -337,17 +438,22 @@ placed cells. Each group is two rows high and 5.08 um wide.
 
 All spare cells are RVT, because they leak for the life of the part and a
 metal fix rarely lies on a critical path. The group centres lie on a grid of
-9 by 6 cells of 19.76 by 19.75 um over the core. Where a centre falls on a
-macro or a channel blockage, the group goes on the nearest free pair of rows.
-Further groups are then put at the row point farthest from any group, until no
-row point outside the channels is farther from a group centre than the open
-grid's half diagonal of 13.97 um, sampling every other row. This took two
-further groups. Measured on every row of the final layout (``make
-spare_reach``), a whole group lies within 16.4 um of every row point outside
-the blockages, but within 19.8 um only of the points in the channels between
-macro pairs and in the corridors along the core edges, which the gap filling
-skipped. The plan's reach of about 15 um is therefore not met there, and
-stands as an open item.
+11 by 7 cells of 16.17 by 16.93 um over the core. Where a centre falls on a
+macro or its halo, the group goes on the nearest free pair of rows; the
+channels between macro pairs and the corridors along the core edges take
+groups like any other row. The reach of a group from a row point is the
+distance to the group's farthest cell. Every row is sampled every 1 um, and
+further groups go at the row point farthest from its nearest group until
+every point lies within 14.5 um, the plan's reach of about 15 um less the
+sampling step of the check on the final layout. On the grid of release 1.2
+no further group was needed: the farthest row point is 14.4 um from a whole
+group, and ``make spare_reach`` measures the same on the final layout, every
+row every 0.5 um, channels and corridors included.
+
+Release 1.1 had 56 groups on a 9 by 6 grid, measured from group centres on
+every other row outside the channels and corridors. A whole group lay within
+16.4 um of every row point outside them and within 19.8 um in them, which
+missed the reach.
 
 The groups go in after global placement, once the scan chains are stitched.
 Every cell is locked in place, and every input is on the group's tie net. The
@@ -378,15 +484,15 @@ Budgets
    * - Path
      - Budget
    * - register to register
-     - 1,111 ps less 35 ps uncertainty and 5% OCV, about 900 ps of logic and wire
+     - 1,111 ps less 35 ps uncertainty and 5% OCV, about 900 ps of logic and wire; at 1.0 GHz 1,000 ps, about 800 ps
    * - macro read to register
      - about 230 ps clock-to-output plus 10% for a typical-only view, so about 700 ps left
    * - register to macro
      - about 850 ps through the BIST multiplexer, with 55 ps macro setup
    * - command and header inputs
-     - 611 and 661 ps from pin to first flip-flop, less uncertainty
+     - 611 and 661 ps from pin to first flip-flop, less uncertainty; 500 and 550 ps at 1.0 GHz
    * - descriptor and completion outputs
-     - 611 and 501 ps from clock to pin, less uncertainty
+     - 611 and 501 ps from clock to pin, less uncertainty; 500 and 390 ps at 1.0 GHz
 
 Hold uses 8 ps of uncertainty at SS and FF. SLVT cells are at most 28% of all
 cells.
@@ -394,6 +500,8 @@ cells.
 The IR limit is 3% of the supply at 1.25 times the heavier of the sustained
 workload and the all-macro MBIST run. Static drop is linear in load, so the
 1.0 load is held to 2.4%. Macro loads are 3 mW for each 128x64 and 256x64
-macro and 2 mW for each 64x64 macro, 27 mW in all. Power and IR runs use
+macro and 2 mW for each 64x64 macro, 27 mW in all; at 1.0 GHz they are 3.34
+and 2.23 mW, 30.1 mW in all, and 37.6 mW at 1.25 times. The IR scripts read
+them from the locked limits of the grade that they measure. Power and IR runs use
 copies of the macros' Liberty without power tables, made at build time, so
 that the macro load is exactly the specification's and not counted twice.
