@@ -237,7 +237,7 @@ specification allows. Of the 108 lockup latches, 106 sit where a chain passes
 from one clock-gate branch to another on the same clock, one between
 ``core_clk`` and ``ring_clk`` on chain 0, and one between the gated ``tck``
 branch of the TAP's data register and ``core_clk`` on chain 15. The flow's
-repair has resized some of them to ``DLLx2`` or ``DLLx3`` and moved a few to
+repair has resized some of them to ``DLLx2`` and moved a few to
 the low-threshold library. No chain ends on the first stage of a
 synchronizer.
 
@@ -312,9 +312,10 @@ Results
 -------
 
 The figures above come from ``make scan_chains`` and ``make scan_sim`` on the
-final layout of run R11 (release 1.1, the metal revision 2 ECO on the base of
-R10, 12,698 flip-flops, 108 lockup latches). The chains are those of R08 and
-R09 in length, lockups and domains. The 112 spare flip-flops are on no chain
+final layout of run R13
+(RTL commit 8527ea8, 12,698 flip-flops, 108 lockup latches), release 1.2:
+the metal revision 2 ECO on the base of R12. The chains are those of R08 to
+R11 in length, lockups and domains. The 154 spare flip-flops are on no chain
 (see the design plan). The damaged copies below were made from the layout of run R04.
 
 .. list-table::
