@@ -126,3 +126,21 @@ table give the paths, the diagnosis and the fix.
      - 0
      - 0 (deck, 201 of 247 windows over eleven samples)
      - 8,881 um2
+   * - R12, base of release 1.2
+     - 8527ea8
+     - the base synthesized at 1.0 ns and laid out anew with 1,309 spare cells, from a fresh clone of 1e7de13; the flow's final report at 1.0 GHz (no sign-off run of its own)
+     - +61.5 ps
+     - 0
+     - +17.0 ps
+     - 0
+     - 0 (router)
+     - 8,995 um2
+   * - R13, release 1.2
+     - 8527ea8 and ``eco/revision2.patch``
+     - metal-only ECO on R12 (4 spare cells, 14 nets), full sign-off of the 1.0 GHz and the 900 MHz grade in the same run, SIGNOFF PASS both; release bars SIGNOFF PASS for both
+     - +64.9 ps at 1.0 GHz, +175.9 ps at 900 MHz
+     - 0
+     - +13.7 ps
+     - 0
+     - 0 (deck, 215 of 247 windows over twenty samples)
+     - 8,995 um2
