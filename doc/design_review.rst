@@ -194,3 +194,8 @@ grades and the sign-off configurations) was reviewed in the same way.
      - serious
      - Fixes in order of cost in the plan's speed grades section. Synthesis at 1.0 ns with high effort and repair margins of 60 ps (setup) and 20 ps (hold) closed the layout; SLVT in the repair was measured (+5 ps) and not adopted; the macro clock, a placement region and an RTL retime were not needed.
      - the layouts of the plan's table; sign-off of the 1.0 GHz grade in R13
+   * - S-3
+     - Release 1.1's spare placement measured its reach from group centres on every other row outside the channels and corridors. Measured from the farthest cell of the nearest whole group on every row, a point in the channel between two north macros lay 19.8 um from its group, against the plan's about 15 um (``spare_reach`` in the open list of release 1.1).
+     - serious
+     - An 11 by 7 grid, channels and corridors taking groups, and gap filling measured as the reach check on the final layout measures it, to 14.5 um.
+     - ``make spare_reach`` in ``make own_checks`` (R12: 14.4 um; fails on release 1.1's layout at 19.8 um)

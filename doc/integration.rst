@@ -5,9 +5,11 @@ Lichen-DSEQ is handed to chip integration as a hard block of 184.302 x
 122.850 um, routed on M1 to M7, with its supplies on M8 and M9 straps that
 take bumps directly. ``make handoff`` writes every view into
 ``build/handoff`` from the final layout, and ``make signoff`` builds them as
-part of its run. The views are those of release 1.1, the metal revision 2
-ECO on the base with spare cells, and the figures below come from its run
-R11.
+part of its run. The views are those of release 1.2, the metal revision 2
+ECO on the base of R12, and the figures below come from its run R13. One
+layout serves both speed grades, 900 MHz and 1.0 GHz; only the constraints,
+the timing views and power differ between them (see the interface
+specification, section Speed grades).
 
 Views
 -----
@@ -25,10 +27,10 @@ Views
      - the final netlist, scan chains and lockup latches included, without tap, fill and decap cells
    * - ``spef/lichen_dseq_slow.spef``, ``spef/lichen_dseq_fast.spef``
      - parasitics of the final layout at the slow and fast corners
-   * - ``sdc/lichen_dseq_MODE.sdc``
-     - the constraints of each mode (``func``, ``mbist``, ``tap``, ``shift``, ``capture``) with port budgets resolved to numbers
-   * - ``lib/lichen_dseq_slow.lib``, ``lib/lichen_dseq_fast.lib``
-     - timing views at SS and FF, with the constraints each was written from beside it
+   * - ``sdc/GRADE/lichen_dseq_MODE.sdc``
+     - the constraints of each mode (``func``, ``mbist``, ``tap``, ``shift``, ``capture``) with port budgets resolved to numbers, for each grade (``grade_1ghz``, ``grade_900mhz``)
+   * - ``lib/GRADE/lichen_dseq_slow.lib``, ``lib/GRADE/lichen_dseq_fast.lib``
+     - timing views at SS and FF for each grade, with the constraints each was written from beside it
    * - ``scan_chains.txt``
      - the chains traced from the final netlist (see the test description)
    * - ``spare_cells.txt``
@@ -90,7 +92,9 @@ Timing
 ------
 
 The block was signed off with each input driven by ``BUFx4_ASAP7_75t_R`` and
-each output loaded with 10 fF, with the port budgets of the plan. The port
+each output loaded with 10 fF, with the port budgets of the plan, at each
+grade's core period: the budgets keep their values in ns at 1.0 GHz, so the
+block's share of each core-clock interface is 111 ps smaller there. The port
 budgets of ``sdc/`` are taken at the mean clock arrival of the registers
 behind each interface, so they name one register clock pin each
 (``-reference_pin``).
@@ -112,23 +116,23 @@ of the views, so a view can be tighter than the block, never looser.
      - Skew at FF
      - Run
    * - ``core_clk``
-     - 272.5 ps
-     - 30.3 ps
-     - 168.5 ps
-     - 24.3 ps
-     - R11
+     - 294.0 ps
+     - 41.4 ps
+     - 188.3 ps
+     - 38.5 ps
+     - R13
    * - ``ring_clk``
-     - 107.8 ps
-     - 2.8 ps
-     - 60.1 ps
-     - 3.4 ps
-     - R11
+     - 108.7 ps
+     - 6.0 ps
+     - 59.3 ps
+     - 3.0 ps
+     - R13
    * - ``tck``
-     - 102.3 ps
-     - 2.9 ps
-     - 65.1 ps
-     - 10.4 ps
-     - R11
+     - 103.7 ps
+     - 4.0 ps
+     - 63.9 ps
+     - 9.7 ps
+     - R13
 
 Insertion is the latest arrival at a flip-flop or macro clock pin, measured
 from the clock port on the extracted final layout, and skew is the spread of
@@ -136,12 +140,13 @@ arrivals over those pins. The lockup latches are left out. The
 specification holds insertion to 350 ps and skew to 80 ps, to match the
 neighbouring blocks.
 
-The smallest margin inside the block is hold at FF, +12.5 ps (R11), the
-worst over every mode with 5% OCV and the 8 ps hold uncertainty. Timed flat
-across a hierarchy, hold inside a block can read 4 to 6 ps worse than the
-block timed alone. A flat top must therefore leave 6 ps of the margin for
-that, and can spend at most 6.5 ps (R11) on its own uncertainty and derates
-on the block's paths.
+The smallest margin inside the block is hold at FF, +13.7 ps (R13), the
+worst over every mode with 5% OCV and the 8 ps hold uncertainty, the same at
+both grades; in the mission modes it is +16.2 ps. Timed flat across a
+hierarchy, hold inside a block can read 4 to 6 ps worse than the block timed
+alone. A flat top must therefore leave 6 ps of the margin for that, and can
+spend at most 7.7 ps (R13) on its own uncertainty and derates on the block's
+paths. Setup has +64.9 ps at 1.0 GHz and +175.9 ps at 900 MHz (R13).
 
 Power
 -----
@@ -149,44 +154,56 @@ Power
 .. list-table::
    :header-rows: 1
 
-   * - Activity
+   * - Grade and activity
      - Power
      - Static drop, worst rail, at the load (sign-off)
      - Static drop, worst rail, at 1.25 times the load
      - Run
-   * - sustained workload
-     - 40.4 mW, of which macros 27.1 mW
-     - 1.47% (10.3 mV)
-     - 1.94% (13.6 mV on VDD)
-     - R11
-   * - all-macro MBIST
-     - 33.8 mW, of which macros 27.0 mW
-     - 1.43% (10.0 mV)
-     - 1.91% (13.4 mV on VDD)
-     - R11
+   * - 1.0 GHz, sustained workload
+     - 45.2 mW, of which macros 30.1 mW
+     - 1.57% (11.0 mV on VDD)
+     - 2.11% (14.8 mV on VDD)
+     - R13
+   * - 1.0 GHz, all-macro MBIST
+     - 37.9 mW, of which macros 30.1 mW
+     - 1.54% (10.8 mV on VDD)
+     - 2.08% (14.5 mV on VDD)
+     - R13
+   * - 900 MHz, sustained workload
+     - 40.6 mW, of which macros 27.1 mW
+     - 1.41% (9.9 mV on VDD)
+     - 1.90% (13.3 mV on VDD)
+     - R13
+   * - 900 MHz, all-macro MBIST
+     - 34.1 mW, of which macros 27.0 mW
+     - 1.39% (9.7 mV on VDD)
+     - 1.87% (13.1 mV on VDD)
+     - R13
 
 The drop is taken from bump pads on a 50 um checkerboard that starts at
 (25, 25) um, VDD where the column and row indices add up to an even number.
 Drops add between levels. The specification allows 3% per rail at 1.25
-times the heavier load, and the block takes 1.94% of it (R11), so the bumps
-and the package must take no more than the remaining 1.06% (R11) at 1.25
-times the load. The macro loads are the specification's (3 mW for each 128x64
-and 256x64 macro, 2 mW for each 64x64 macro), so power and drop are
-estimates.
+times the heavier load, and the block takes 2.11% of it at 1.0 GHz and 1.90%
+at 900 MHz (R13), so the bumps and the package must take no more than the
+remaining 0.89% at 1.0 GHz, or 1.10% at 900 MHz, at 1.25 times the load. The
+macro loads are the locked ones of each grade (3 and 2 mW at 900 MHz, 3.34
+and 2.23 mW at 1.0 GHz, for each 128x64 or 256x64 and each 64x64 macro), so
+power and drop are estimates.
 
 Spare cells
 -----------
 
-The block holds 56 groups of spare cells for changes in the metal layers
+The block holds 77 groups of spare cells for changes in the metal layers
 after tapeout. The design plan gives their mix and grid. A group's cells are
 named ``spare_G_CELL_N``, where ``G`` is the grid column and row
 (``spare_4_2``) or ``extra_N`` for a group that fills a gap, and their tie net
 is ``spare_G_tie``. ``spare_cells.txt`` lists every group's place and the
-cells that no ECO has used yet. Release 1.1 uses two of them, a NOR2 and an
-AO22 of group ``spare_2_5`` beside the TAP, for metal revision 2. A whole
-group lies within 16.4 um of every row point outside the placement
-blockages, and within 19.8 um of the points in the channels between macro
-pairs and in the corridors along the core edges.
+cells that no ECO has used yet. Release 1.2 uses four of them for metal
+revision 2: an inverter and a NOR2 of group ``spare_3_6`` and an AO22 of
+``spare_2_6`` beside the TAP, and a NOR2 of ``spare_1_6`` beside the session
+registers. A whole group lies within 14.4 um of every row point, in the
+channels between macro pairs and the corridors along the core edges too
+(``make spare_reach``).
 
 A spare is brought into use by moving its inputs from the tie net to the new
 logic and giving its output a new net, with no cell added or moved. The ECO

@@ -34,14 +34,18 @@ same at every port, cycle for cycle; only the period of ``core_clk`` differs.
      - 5 ns; 10 ns
      - 5 ns; 10 ns
    * - port budgets of the neighbouring blocks
-     - as in the plan's budgets
+     - as in the design plan, section Budgets
      - the same values in ns
    * - macro load for power and IR, each 128x64 or 256x64 macro, each 64x64 macro
      - 3 mW, 2 mW (27 mW for all 11)
      - 3.34 mW, 2.23 mW (30.1 mW for all 11)
+   * - power at TT, sustained workload and all-macro MBIST run (run R13)
+     - 40.6 mW, 34.1 mW
+     - 45.2 mW, 37.9 mW
 
-The power of each grade is its own sign-off run of the sustained workload at
-the grade's ``core_clk`` (see the integration notes, section Speed grades).
+The power of each grade comes from its own sign-off runs of the sustained
+workload and of the MBIST run at the grade's ``core_clk`` (see the
+integration notes, section Power).
 
 Ports
 -----
@@ -543,7 +547,7 @@ access takes up to 16 ring cycles.
    * - 25:17
      - active tasks of pipeline 1
    * - 31:28
-     - ``REVISION``, the metal revision, 2 in release 1.1
+     - ``REVISION``, the metal revision, 2 in releases 1.1 and 1.2
 
 The other bits of STATUS read 0. ``REVISION`` and the version field of IDCODE
 carry the same metal revision, and both change only by a metal-only ECO. The

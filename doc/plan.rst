@@ -264,7 +264,9 @@ Release 1.1's layout timed at 1,000 ps
 
 The routed base of release 1.1 (run R10), timed at SS with the layout flow's
 extraction and ``constraints/func.sdc`` at 1,000 ps, misses setup by 60.3 ps
-with a total negative slack of 6.94 ns over at least 410 endpoints. The
+with a total negative slack of 6.94 ns over at least 410 endpoints. Sign-off's
+own timing of release 1.1's layout at 1.0 GHz (run R13) reads -53.8 ps, with
+186 of 26,423 endpoints missing by 3.56 ns in all. The
 ``mbist`` and ``tap`` modes give the same worst path; ``mbist`` has 230
 failing endpoints, all of them paths that ``func`` shares (the MBIST
 controller's own paths do not fail). The failing path groups, worst first:
