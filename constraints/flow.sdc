@@ -13,7 +13,8 @@ source $here/ports.sdc
 source $here/resets.sdc
 
 # The three clocks are asynchronous in functional mode, so crossings get a bound of one core period in place of setup.
-# Hold stays timed with the edges aligned, as the tester runs the clocks in scan, so that repair also covers crossings in capture.
+# Hold stays timed with the edges aligned, as the tester runs the clocks together in shift, except into the
+# flip-flops' functional D pins, which capture, one clock at a time, never races (test_crossings.sdc).
 
 # ring requests and write data into the core, asynchronous
 set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] $core_period
@@ -31,3 +32,5 @@ set_input_delay 0 -clock core_clk [get_ports {scan_mode scan_en}]
 set_max_delay -ignore_clock_latency -from [get_ports {scan_mode scan_en}] 5000
 # static test controls, no hold check
 set_false_path -hold -from [get_ports {scan_mode scan_en}]
+
+source $here/test_crossings.sdc

@@ -23,8 +23,11 @@ export ADDITIONAL_LIBS += $(MACRO_LIBS)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
-# DFFHQx4 has no scan twin; the platform's own list is repeated because it assigns, not appends
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# DFFHQx4 has no scan twin; the platform's own list is repeated because it assigns, not appends.
+# The platform bars every xp cell; of those, the delay cells HB1xp67 to HB4xp67 are freed for hold
+# repair, which otherwise strings plain buffers (release 1.2: 4,182 hold buffers).
+XP_LOGIC = A2O1A1*xp* AOI*xp* HAxp* INVxp* MAJIxp* NAND*xp* NOR*xp* O2A1O1*xp* OAI*xp* XNOR2xp* XOR2xp*
+override export DONT_USE_CELLS = *x1p*_ASAP7* $(foreach cell,$(XP_LOGIC),$(cell)_ASAP7*) SDF* ICG* DFFHQx4*
 
 # the register files ship without layout
 export GDS_ALLOW_EMPTY = fake.*
@@ -57,12 +60,15 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
-# hold is repaired to 20 ps and setup to 60 ps at the 1.0 GHz grade, so that
+# the leaves drive about twenty flip-flops each, which BUFx4f to BUFx8 serve with
+# a third of BUFx12's internal power
+export CTS_BUF_LIST = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+# hold is repaired to 20 ps and setup to 35 ps at the 1.0 GHz grade, so that
 # the routed block keeps margin at sign-off (at 10 and 25 ps, a first layout
-# of the 1.0 GHz netlist routed to +43 ps setup and +9.6 ps hold at FF)
+# of the 1.0 GHz netlist routed to +43 ps setup and +9.6 ps hold at FF; a
+# setup margin of 60 ps cost 51 um2 more of cells for 17 ps more slack)
 export HOLD_SLACK_MARGIN = 20
-export SETUP_SLACK_MARGIN = 60
+export SETUP_SLACK_MARGIN = 35
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl

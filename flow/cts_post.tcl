@@ -54,7 +54,7 @@ if { [dict size $leaves] == 0 } {
   utl::error FLW 931 "no leaf of the core_clk tree found"
 }
 
-# One buffer per SRAM, next to its clock pins and driven from the net above
+# One buffer per SRAM, next to its clock pins and driven from a net above
 # the nearest leaf, so that the SRAM sits at the depth of the registers and
 # its pin load stays off their leaves.
 set dbu [$block getDbUnitsPerMicron]
@@ -82,6 +82,14 @@ dict for {inst pins} $macro_pins {
   }
   set leaf_buffer [[driver_of $best] getInst]
   set parent [[$leaf_buffer findITerm A] getNet]
+
+  # The macro's own buffer, its pin load and the wire to its pins put it about
+  # 40 ps behind the flip-flops of that leaf, which cost hold buffers on every
+  # macro input, so it hangs one level higher.
+  set above [driver_of $parent]
+  if { $above != "NULL" && [regexp {^(BUF|HB)} [[[$above getInst] getMaster] getName]] } {
+    set parent [[[$above getInst] findITerm A] getNet]
+  }
 
   set name [lindex [split [$inst getName] .] 0]
   set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_macro_$name"]

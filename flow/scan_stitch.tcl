@@ -1,6 +1,9 @@
 # Flops are grouped by clock root and clock-gate branch and ordered in
 # serpentine bands, and the sequence is cut into 16 chains of equal length. A
-# lockup latch on the launching clock goes wherever a chain leaves a group.
+# lockup latch on the launching clock goes wherever a chain passes from one
+# clock root to another. Between the branches of one root the tree balances
+# the gated clocks against the free ones, so those steps are timed and
+# repaired like any other scan path.
 # The TAP's asynchronous-reset flops are a segment of the RTL from scan_in[15]
 # to scan_out[15]; it heads chain 15 and counts in its length.
 
@@ -117,14 +120,15 @@ proc first_stage { element } {
   return 0
 }
 
-# A lockup latch takes the last flop of a group on its data pin, with no scan
-# multiplexer between, so a synchronizer's first stage must not end a group:
-# it would then feed a second cell beside its second stage.
+# A lockup latch takes the last flop of a clock root on its data pin, with no
+# scan multiplexer between, so a synchronizer's first stage must not end a
+# root's run: it would then feed a second cell beside its second stage.
 set count [llength $elements]
 for {set i 0} {$i < $count - 1} {incr i} {
   set here [lindex $elements $i]
   set group [lindex $here 0]
-  if { $group eq [lindex $elements [expr {$i + 1}] 0] || ![first_stage $here] } {
+  set root [lindex [split $group /] 0]
+  if { $root eq [lindex [split [lindex $elements [expr {$i + 1}] 0] /] 0] || ![first_stage $here] } {
     continue
   }
   for {set j [expr {$i - 1}]} {$j >= 0 && [lindex $elements $j 0] eq $group \
@@ -243,7 +247,7 @@ for {set slice 0} {$slice < $chain_count} {incr slice} {
   }
   foreach element $members {
     lassign $element group row key inst scan_pin
-    if { $previous != "" && [lindex $previous 0] != $group } {
+    if { $previous != "" && [lindex [split [lindex $previous 0] /] 0] != [lindex [split $group /] 0] } {
       set launch [lindex $previous 3]
       set lockup [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$lockups"]
       [$lockup findITerm CLK] connect [[$launch findITerm CLK] getNet]

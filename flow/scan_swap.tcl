@@ -70,3 +70,74 @@ foreach inst [$block getInsts] {
 }
 
 utl::info FLW 912 "scan swap: $swapped flops to scan twins ($inverted with an output inverter), $kept asynchronous-reset flops left in their own segment"
+
+# Clock gates that synthesis inferred come with the test enable tied low, so
+# that their registers would not shift while the enable is off. Scan insertion
+# joins each such SE pin to scan_en, as the RTL's own gates are, and removes
+# the tie cells and buffers that then drive nothing.
+proc driver_inst { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+set tied_nets {}
+set gates_joined 0
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set se [$inst findITerm SE]
+  set net [$se getNet]
+  if { $net == $scan_enable } {
+    continue
+  }
+  if { $net != "NULL" } {
+    dict set tied_nets [$net getName] 1
+    $se disconnect
+  }
+  $se connect $scan_enable
+  incr gates_joined
+}
+
+# sweep the tie network backwards while a driver has no load left
+set removed 0
+set pending [dict keys $tied_nets]
+while { [llength $pending] > 0 } {
+  set name [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set net [$block findNet $name]
+  if { $net == "NULL" } {
+    continue
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      incr loads
+    }
+  }
+  if { $loads > 0 || [llength [$net getBTerms]] > 0 } {
+    continue
+  }
+  set driver [driver_inst $net]
+  if { $driver == "NULL" } {
+    odb::dbNet_destroy $net
+    continue
+  }
+  if { ![regexp {^(TIELO|TIEHI|BUF|HB|INV)} [[$driver getMaster] getName]] } {
+    utl::error FLW 914 "clock-gate test enable net $name is driven by [$driver getName], no tie network"
+  }
+  foreach iterm [$driver getITerms] {
+    set input [$iterm getNet]
+    if { ![$iterm isOutputSignal] && $input != "NULL" && [$iterm getSigType] ni {POWER GROUND} } {
+      lappend pending [$input getName]
+    }
+  }
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  incr removed
+}
+utl::info FLW 913 "scan swap: $gates_joined inferred clock gates joined to scan_en, $removed tie cells and buffers removed"

@@ -87,6 +87,17 @@ module dseq_session_params (
   wire [255:0] len_words;
   wire [255:0] burst_words;
 
+  // The session and counter registers load only in reset, on a served access
+  // or on an event, so their clocks run only then.
+  wire session_clk;
+
+  dseq_clock_gate u_session_gate (
+    .clk         (clk),
+    .enable      (rst | serve),
+    .test_enable (scan_en),
+    .gated_clk   (session_clk)
+  );
+
   genvar s;
   generate
     for (s = 0; s < 8; s = s + 1) begin : g_session
@@ -95,7 +106,7 @@ module dseq_session_params (
       reg        enable;
       reg [19:0] burst;
 
-      always @(posedge clk) begin
+      always @(posedge session_clk) begin
         if (rst) begin
           t_log2 <= 5'd0;
           i_log2 <= 5'd0;
@@ -107,7 +118,7 @@ module dseq_session_params (
         end
       end
 
-      always @(posedge clk) begin
+      always @(posedge session_clk) begin
         if (rst)
           burst <= 20'd0;
         else if (write_strobe && (reg_addr == 8'h11 + 2 * s))
@@ -130,8 +141,16 @@ module dseq_session_params (
   generate
     for (k = 0; k < 16; k = k + 1) begin : g_counter
       reg [15:0] count;
+      wire       count_clk;
 
-      always @(posedge clk) begin
+      dseq_clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (rst | serve | increments[k]),
+        .test_enable (scan_en),
+        .gated_clk   (count_clk)
+      );
+
+      always @(posedge count_clk) begin
         if (rst)
           count <= 16'd0;
         else if (write_strobe && (reg_addr == 8'h20 + k))

@@ -1,0 +1,25 @@
+# Paths between two clocks in the test modes and the flow's own constraints.
+#
+# Capture pulses one clock at a time (test document, Capturing): core_clk,
+# ring_clk and tck each get a capture cycle of their own, so a path from one
+# clock to another launches from a flip-flop that holds its loaded value while
+# the other clock captures, and never races it. In shift, scan_en selects the
+# scan input, so what reaches a functional D pin is not stored. A path between
+# two clocks into a functional D pin therefore has no hold check in these
+# modes. The exception names only the D pins of edge-triggered flip-flops;
+# scan inputs, the lockup latches of the chains, clock-gate enables and macro
+# pins stay timed, and setup between the clocks stays as each mode sets it.
+# Synthesis reads the flow's constraints before there are flip-flop cells and
+# times no hold, so there the error below is only a warning.
+set functional_d [get_pins -quiet -of_objects [concat [get_cells -quiet -filter "ref_name =~ SDF*" *] \
+  [get_cells -quiet -filter "ref_name =~ DFF*" *]] -filter "lib_pin_name == D"]
+if { [llength $functional_d] == 0 } {
+  error "test crossings: no flip-flop D pin found"
+}
+foreach launch {core_clk ring_clk tck} {
+  foreach capture {core_clk ring_clk tck} {
+    if { $launch != $capture } {
+      set_false_path -hold -from [get_clocks $launch] -through $functional_d -to [get_clocks $capture]
+    }
+  }
+}
