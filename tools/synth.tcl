@@ -22,8 +22,10 @@ read_liberty {*}$libs
 
 # Flip-flops are limited to those with a scan twin, so that layout can swap every one of them.
 # The asynchronous-reset DFFASRHQNx1 stays usable for the TAP, which has no other way to honour trst_n.
-# Clock gates and lockup latches are instantiated by the RTL and stay; the weak cells are barred as in the layout.
-set_dont_use {DFFHQx4_* DFFLQx4_* DHLx* DLLx* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+# Lockup latches and the RTL's clock gates are instantiated and stay; the weak cells are barred as in the layout.
+# ICGx1_ASAP7_75t_R, the RTL's own gate, stays free for the clock gates that synthesis infers.
+set_dont_use {DFFHQx4_* DFFLQx4_* DHLx* DLLx* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* ICGx1_ASAP7_75t_L
+  *x1p*_ASAP7* *xp*_ASAP7*}
 
 # SYNTH_RTL names another RTL folder, such as the ECO's patched copy
 set rtl_dir rtl
@@ -48,6 +50,13 @@ if {$sdc ne ""} {
   set_input_delay -clock unit_clk 222 [delete_from_list [all_inputs] $clock_port]
   set_output_delay -clock unit_clk 222 [all_outputs]
 }
+
+# Registers that load under an enable get a clock gate in place of their
+# hold multiplexer: in release 1.2, 1,760 such flip-flops without a gate were
+# clocked on every edge and took 2.1 mW of the 15.1 mW in cells at the 1.0 GHz
+# workload. The gates' test enables are tied low here and joined to scan_en
+# when the layout inserts scan.
+set_clock_gating -cells ICGx1_ASAP7_75t_R
 
 # high effort: at medium the 1.0 GHz grade's estimate missed the clock by 245 ps, at high by 25 ps
 set effort high

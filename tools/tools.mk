@@ -439,3 +439,39 @@ handoff: eco
 	done
 	grep -h '^view' $(HANDOFF_DIR)/abstract.log $(HANDOFF_DIR)/sdc/*/*.log $(HANDOFF_DIR)/lib/*/*.log
 
+
+# ---- capture simulation ----
+
+# Each chain of the final netlist is loaded with a seeded pattern, one clock
+# gives one capture pulse, and the unloaded state is compared with the next
+# state that tests/capture/capture.py computes from the synthesized netlist,
+# once for each of the three clocks.
+CAPTURE_NETLIST ?= $(LAYOUT_DIR)/eco.v
+CAPTURE_REFERENCE ?= $(ECO_SYNTH_DIR)/$(TOP).v
+CAPTURE_CHAINS ?= $(SCAN_CHAINS)
+CAPTURE_SIM_DIR ?= build/capture
+CAPTURE_SEED ?= 1
+CAPTURE_TIMEOUT_S ?= 1200
+
+.PHONY: capture_sim
+
+capture_sim:
+	$(if $(filter $(SCAN_CHAINS),$(CAPTURE_CHAINS)),$(MAKE) --no-print-directory scan_chains)
+	for file in $(CAPTURE_NETLIST) $(CAPTURE_REFERENCE) $(CAPTURE_CHAINS); do \
+		[ -f $$file ] || { echo "capture FAIL: no file $$file"; exit 1; }; \
+	done
+	rm -rf $(CAPTURE_SIM_DIR) && mkdir -p $(CAPTURE_SIM_DIR)
+	$(GATESYN) models $(foreach lib,$(SLOW_CELL_LIBS),--lib $(lib)) -o $(CAPTURE_SIM_DIR)/cell_models.v > $(CAPTURE_SIM_DIR)/models.log 2>&1
+	tclsh tests/scan/kit_models.tcl $(CAPTURE_NETLIST) $(CAPTURE_SIM_DIR)/cell_models.v $(CAPTURE_SIM_DIR)/kit_models.v $(SLOW_CELL_LIBS)
+	python3 -B tests/capture/capture.py load --netlist $(CAPTURE_NETLIST) --chains $(CAPTURE_CHAINS) --seed $(CAPTURE_SEED) \
+		--dir $(CAPTURE_SIM_DIR) --liberty $(SLOW_CELL_LIBS) $(MACRO_LIBS)
+	timeout $(CAPTURE_TIMEOUT_S) $(POPPY) sim -nospecify --threads 4 --build-threads 4 -I $(CAPTURE_SIM_DIR) \
+		$(SCAN_MACRO_MODELS) $(CAPTURE_SIM_DIR)/cell_models.v $(CAPTURE_SIM_DIR)/kit_models.v $(CAPTURE_NETLIST) \
+		tests/capture/capture_tb.sv --top capture_tb --seed $(CAPTURE_SEED) +stimulus=$(abspath $(CAPTURE_SIM_DIR))/stimulus.txt \
+		+response=$(abspath $(CAPTURE_SIM_DIR))/response.txt > $(CAPTURE_SIM_DIR)/capture_sim.log 2>&1; \
+	status=$$?; grep -E '^capture simulation|rror|atal' $(CAPTURE_SIM_DIR)/capture_sim.log | head -20; \
+	[ $$status -eq 0 ] || { echo "capture FAIL: the simulation exited with $$status"; exit 1; }; \
+	grep -q '^capture simulation: ' $(CAPTURE_SIM_DIR)/capture_sim.log
+	python3 -B tests/capture/capture.py compare --reference $(CAPTURE_REFERENCE) --dir $(CAPTURE_SIM_DIR) \
+		--response $(CAPTURE_SIM_DIR)/response.txt --liberty $(SLOW_CELL_LIBS) $(MACRO_LIBS) > $(CAPTURE_SIM_DIR)/compare.log; \
+	status=$$?; cat $(CAPTURE_SIM_DIR)/compare.log; [ $$status -eq 0 ] && grep -q '^capture PASS' $(CAPTURE_SIM_DIR)/compare.log
