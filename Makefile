@@ -28,7 +28,7 @@ BASE_CONFIG = signoff/lichen_dseq_base.toml
 SIGNOFF_JOBS = 8
 SIGNOFF_FLAGS ?=
 
-.PHONY: all model signoff signoff_early signoff_function views own_checks hold_buffers spare_check spare_reach scan_chains test_doc vt_share mbist_power drc_seeds eco_source
+.PHONY: all model signoff signoff_early signoff_function views own_checks hold_buffers hold_causes spare_check spare_reach scan_chains test_doc vt_share mbist_power power_breakdown plan_figures drc_seeds eco_source
 
 all: place
 
@@ -80,8 +80,9 @@ vt_share:
 
 # the project's own checks: clock insertion and skew at both corners of the
 # base and of the ECO, the spare cells of both and their reach, the ECO
-# stage's refusal and its stale-name test, and scan chains and shift, the
-# test document, Vt share and utilization of the ECO, and the hold buffers
+# stage's refusal and its stale-name test, the scan chains with shift and
+# capture, the test document, Vt share and utilization of the ECO, and the
+# hold buffers
 own_checks: eco
 	$(MAKE) layout_report REPORT_STAGE=final
 	$(MAKE) layout_report REPORT_STAGE=eco
@@ -90,6 +91,7 @@ own_checks: eco
 	$(MAKE) eco_refusal
 	$(MAKE) eco_stale
 	$(MAKE) scan_sim
+	$(MAKE) capture_sim
 	$(MAKE) test_doc
 	$(MAKE) vt_share
 	$(MAKE) hold_buffers
@@ -115,6 +117,41 @@ spare_reach:
 hold_buffers:
 	mkdir -p $(HANDOFF_DIR)
 	python3 scripts/hold_buffer_map.py $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v | tee $(HANDOFF_DIR)/hold_buffers.txt
+
+# power and cell area by group, unit and clock gate, from the grade's sign-off
+# power run of the workload and from its MBIST run
+POWER_BREAKDOWN = build/signoff/$(GRADE)_power.txt
+
+power_breakdown:
+	python3 scripts/power_breakdown.py $(SIGNOFF_DIR) $(LAYOUT_DIR)/eco.v $(GRADE_LIMITS) > $(POWER_BREAKDOWN)
+	python3 scripts/power_breakdown.py $(MBIST_POWER_DIR) $(LAYOUT_DIR)/eco.v $(GRADE_LIMITS) > build/signoff/$(GRADE)_mbist_power.txt
+	grep -h '^cell power\|^clock gating' $(POWER_BREAKDOWN) build/signoff/$(GRADE)_mbist_power.txt
+
+# why the hold buffers of the base's final layout are there: every endpoint
+# below the hold repair margin with the buffers taken out, for each mode at
+# both corners, joined with the endpoint that each buffer serves
+HOLD_CAUSE_DIR = build/hold_causes
+HOLD_CAUSE_MODES = func mbist tap shift capture flow
+HOLD_CAUSE_SLICES = 0 1 2 3
+HOLD_CAUSE_MARGIN_PS = 20
+HOLD_CAUSE_ENV = LEF_FILES="$(LAYOUT_LEFS)" CAUSE_DEF=$(abspath $(LAYOUT_DIR))/final.def CAUSE_MARGIN_PS=$(HOLD_CAUSE_MARGIN_PS)
+HOLD_CAUSE_RUN = $(OPENROAD) -no_init -threads 1 -exit $(CURDIR)/scripts/hold_causes.tcl
+
+hold_causes:
+	rm -rf $(HOLD_CAUSE_DIR) && mkdir -p $(HOLD_CAUSE_DIR)
+	cd constraints && for mode in $(HOLD_CAUSE_MODES); do \
+		( $(HOLD_CAUSE_ENV) LIB_FILES="$(FAST_CELL_LIBS) $(MACRO_LIBS)" CAUSE_SDC=$(CURDIR)/constraints/$$mode.sdc \
+			CAUSE_REPORT=$(abspath $(HOLD_CAUSE_DIR))/$${mode}_fast.tsv $(HOLD_CAUSE_RUN) > $(abspath $(HOLD_CAUSE_DIR))/$${mode}_fast.log 2>&1; \
+		$(HOLD_CAUSE_ENV) LIB_FILES="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" CAUSE_SDC=$(CURDIR)/constraints/$$mode.sdc \
+			CAUSE_REPORT=$(abspath $(HOLD_CAUSE_DIR))/$${mode}_slow.tsv $(HOLD_CAUSE_RUN) > $(abspath $(HOLD_CAUSE_DIR))/$${mode}_slow.log 2>&1 ) & \
+	done; \
+	for slice in $(HOLD_CAUSE_SLICES); do \
+		$(HOLD_CAUSE_ENV) LIB_FILES="$(FAST_CELL_LIBS) $(MACRO_LIBS)" CAUSE_SDC=$(CURDIR)/constraints/flow.sdc CAUSE_REPORT=- \
+			CAUSE_BUFFER_MAP=$(abspath $(HOLD_CAUSE_DIR))/buffers_$$slice.tsv CAUSE_BUFFER_SLICE=$$slice/$(words $(HOLD_CAUSE_SLICES)) \
+			$(HOLD_CAUSE_RUN) > $(abspath $(HOLD_CAUSE_DIR))/buffers_$$slice.log 2>&1 & \
+	done; wait
+	cat $(foreach slice,$(HOLD_CAUSE_SLICES),$(HOLD_CAUSE_DIR)/buffers_$(slice).tsv) > $(HOLD_CAUSE_DIR)/buffers.tsv
+	python3 scripts/hold_causes.py $(HOLD_CAUSE_DIR) $(HOLD_CAUSE_MARGIN_PS) | tee $(HOLD_CAUSE_DIR)/hold_causes.txt
 
 # power and IR of the all-macro MBIST run at the grade's clock, beside the
 # grade's sign-off run of the sustained workload
@@ -160,4 +197,9 @@ signoff: synth eco_synth final eco views own_checks handoff
 	signoff run $(SIGNOFF_CONFIG) -j 6 $(SIGNOFF_FLAGS) > build/signoff/lichen_dseq.log 2>&1; slow=$$?; \
 	wait $$fast; fast=$$?; cat build/signoff/lichen_dseq_1ghz.log build/signoff/lichen_dseq.log; \
 	[ $$fast -eq 0 ] && [ $$slow -eq 0 ]
-	for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade xprop mbist_power ir_rails || exit 1; done
+	for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade xprop mbist_power ir_rails power_breakdown || exit 1; done
+	$(MAKE) --no-print-directory plan_figures
+
+# the release's power, area and hold figures of the design plan against their targets
+plan_figures:
+	python3 scripts/plan_figures.py build/signoff $(HANDOFF_DIR)/hold_buffers.txt

@@ -15,6 +15,8 @@ source $here/resets.sdc
 # The three clocks are asynchronous in functional mode, so crossings get a bound of one core period in place of setup.
 # Hold stays timed with the edges aligned, as the tester runs the clocks together in shift, except into the
 # flip-flops' functional D pins, which capture, one clock at a time, never races (test_crossings.sdc).
+# Synthesis takes any exception on a register's enable path as a reason to keep its multiplexer, and hold
+# is repaired only once the clock tree stands, so these hold exceptions are read with the tree.
 
 # ring requests and write data into the core, asynchronous
 set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] $core_period
@@ -33,4 +35,6 @@ set_max_delay -ignore_clock_latency -from [get_ports {scan_mode scan_en}] 5000
 # static test controls, no hold check
 set_false_path -hold -from [get_ports {scan_mode scan_en}]
 
-source $here/test_crossings.sdc
+if { [info exists ::clock_tree_built] && $::clock_tree_built } {
+  source $here/test_crossings.sdc
+}

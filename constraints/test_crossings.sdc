@@ -9,17 +9,15 @@
 # modes. The exception names only the D pins of edge-triggered flip-flops;
 # scan inputs, the lockup latches of the chains, clock-gate enables and macro
 # pins stay timed, and setup between the clocks stays as each mode sets it.
-# Synthesis reads the flow's constraints before there are flip-flop cells and
-# times no hold, so there the error below is only a warning.
-set functional_d [get_pins -quiet -of_objects [concat [get_cells -quiet -filter "ref_name =~ SDF*" *] \
-  [get_cells -quiet -filter "ref_name =~ DFF*" *]] -filter "lib_pin_name == D"]
-if { [llength $functional_d] == 0 } {
-  error "test crossings: no flip-flop D pin found"
-}
-foreach launch {core_clk ring_clk tck} {
-  foreach capture {core_clk ring_clk tck} {
+foreach capture {core_clk ring_clk tck} {
+  set registers [all_registers -clock [get_clocks $capture] -edge_triggered -cells]
+  set functional_d [get_pins -quiet -of_objects $registers -filter "lib_pin_name == D"]
+  if { [llength $functional_d] == 0 } {
+    error "test crossings: no flip-flop D pin on $capture"
+  }
+  foreach launch {core_clk ring_clk tck} {
     if { $launch != $capture } {
-      set_false_path -hold -from [get_clocks $launch] -through $functional_d -to [get_clocks $capture]
+      set_false_path -hold -from [get_clocks $launch] -to $functional_d
     }
   }
 }

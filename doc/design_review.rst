@@ -199,3 +199,42 @@ grades and the sign-off configurations) was reviewed in the same way.
      - serious
      - An 11 by 7 grid, channels and corridors taking groups, and gap filling measured as the reach check on the final layout measures it, to 14.5 um.
      - ``make spare_reach`` in ``make own_checks`` (R12: 14.4 um; fails on release 1.1's layout at 19.8 um)
+
+Release 1.3 recovers power and area on a new base at both speed grades. The
+cases below were raised against its plan (the power and area section of the
+design plan).
+
+.. list-table:: Review for release 1.3
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR-1
+     - Hold at FF is the margin that the integration notes give the chip top (6 ps for flat timing and 7.7 ps of its own). A recovery that trims hold buffers or the repair margin can shrink it below release 1.2's +13.7 ps in some mode.
+     - serious
+     - The hold repair margin stays at 20 ps, and no step of the recovery removes or resizes a hold buffer. Hold buffers fell by how the paths need them: one-clock capture, delay cells and the SRAM clock one level higher.
+     - the ``slack`` check of both sign-off runs of R15 (hold at FF in every mode), and ``make plan_figures`` in ``make signoff``, which fails below +13.7 ps at either grade
+   * - PR-2
+     - Pulsing one clock at a time in capture removes the crossings' hold needs only if the flow's repair, which reads the flow's own constraints, and the shift mode, in which the scan cells keep a hold arc on D, carry the same exception; an exception wider than the functional D pins would leave scan paths or lockup latches untimed.
+     - serious
+     - ``constraints/test_crossings.sdc``, sourced alike by the capture, shift and flow constraints, takes hold between clocks off the D pins of edge-triggered flip-flops only, with its reason. The test document gives the new procedure and its cost in patterns.
+     - the ``exceptions`` and ``sdc`` checks of both sign-off runs; ``make hold_causes`` on R14 (one crossing endpoint left below the margin: ``scan_out[0]``, a port path from the last flip-flop of chain 0); ``make capture_sim`` with one capture per clock
+   * - PR-3
+     - Metal revision 2 makes the worst hold path at FF, into ``answer_data[29]``, and a metal-only change cannot repair hold. A base accepted before revision 2 is replayed on it may miss the hold figure after the ECO.
+     - serious
+     - A base is accepted only after revision 2 has been replayed on it and signed off: the ECO stage runs in the same ``make signoff`` as the base, and both grades release the ECO's layout. The hold buffers on the fan-in of ``answer_data``, ``dr[28]`` and ``dr[29]`` are placed by the flow's repair at the unchanged margin, and no recovery step touches them.
+     - R15: the ECO on the R14 base, ``frozen`` at 0 added, removed, moved and resized, hold at FF of both grades in every mode by the ``slack`` check
+   * - PR-4
+     - Clocking an input register earlier relieves its port's hold, but the header and command skid registers feed 128-bit selects into both pipelines, whose hold would lose the same offset, and an offset at FF grows by about half at SS beyond sign-off's window of 5% of the period for port registers.
+     - serious
+     - Not done. The plan weighs it against the 295 input buffers of R14 and leaves it out, since the targets are met without it; the port registers stay on the tree's mean arrival.
+     - the ``clocks`` check of both sign-off runs (port registers near the mean arrival)
+   * - PR-5
+     - All hold buffers together are 349 um2 of release 1.2's 8,994.6 um2, so halving them alone cannot reach 8,725 um2.
+     - serious
+     - The area target is taken from the area breakdown by group. The recovery takes area from the clock network, the lockup latches and the setup repair's buffers as well as from the hold buffers.
+     - ``make power_breakdown`` (area by group) in R13, R14 and R15

@@ -347,13 +347,315 @@ The layout of release 1.2 therefore uses the release 1.0 RTL unchanged, a
 fresh synthesis at 1.0 ns and the repair margins above. Its sign-off figures
 are in run R13.
 
+Power and area
+--------------
+
+Release 1.2 (run R13) spends 15.07 mW in cells at the 1.0 GHz workload: 45.15
+mW of sign-off power less the 30.08 mW of macro loads that the locked limits
+set. The tables below come from the sign-off power run's own per-instance
+power (``make power_breakdown``, ``scripts/power_breakdown.py``), which
+groups the cells by what they are in the final netlist: the clock network
+traced from the clock ports through buffers and gates, the flip-flops and
+lockup latches, the clock gates, the hold buffers (``holdNNNN``), the
+buffers of timing repair and port buffering, the spare cells and the rest.
+The macros' own load is outside the cells' figure; their row holds only the
+switching of their pins. Areas are those of sign-off's cell area (typical
+Liberty, fill, decap and taps left out).
+
+.. list-table:: Release 1.2 at the 1.0 GHz workload, by group (R13, mW and um2)
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Internal
+     - Switching
+     - Leakage
+     - Total
+     - Area
+   * - clock network
+     - 749
+     - 1.773
+     - 2.565
+     - 0.004
+     - 4.343
+     - 181.2
+   * - flip-flops and lockup latches
+     - 12,960
+     - 7.105
+     - 0.353
+     - 0.004
+     - 7.463
+     - 4,710.5
+   * - clock gates
+     - 106
+     - 0.049
+     - 0.011
+     - 0.000
+     - 0.060
+     - 27.8
+   * - combinational logic
+     - 31,389
+     - 0.815
+     - 1.129
+     - 0.011
+     - 1.955
+     - 3,106.6
+   * - hold buffers
+     - 4,182
+     - 0.169
+     - 0.065
+     - 0.001
+     - 0.234
+     - 349.3
+   * - repair and port buffers
+     - 5,841
+     - 0.173
+     - 0.774
+     - 0.004
+     - 0.952
+     - 506.9
+   * - spare cells
+     - 1,155
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.000
+     - 112.3
+   * - macros (pins only)
+     - 11
+     - 0.000
+     - 0.065
+     - 0.000
+     - 0.065
+     - 
+   * - total
+     - 56,393
+     - 10.085
+     - 4.962
+     - 0.025
+     - 15.072
+     - 8,994.6
+
+Nearly four fifths of the power is clock: the internal power of the
+flip-flops, almost all of it at their clock pins, and the tree. A flip-flop
+whose clock runs on every edge costs about 1.2 uW at 1.0 GHz whatever its
+data does. Leakage is under 0.2% at the typical corner of the power run.
+
+.. list-table:: Release 1.2 at the 1.0 GHz workload, by unit (R13, mW and um2)
+   :header-rows: 1
+
+   * - Unit
+     - Internal
+     - Switching
+     - Leakage
+     - Total
+     - Area
+   * - clock network
+     - 1.773
+     - 2.565
+     - 0.004
+     - 4.343
+     - 181.2
+   * - ``u_pipe0``, ``u_pipe1`` (each)
+     - 2.20
+     - 0.46
+     - 0.004
+     - 2.66
+     - 1,276
+   * - ``u_r2t_queue``
+     - 0.934
+     - 0.070
+     - 0.002
+     - 1.006
+     - 1,370.7
+   * - repair and port buffers
+     - 0.173
+     - 0.774
+     - 0.004
+     - 0.952
+     - 506.9
+   * - ``u_status_seq``
+     - 0.761
+     - 0.062
+     - 0.002
+     - 0.824
+     - 1,444.2
+   * - ``u_session_params``
+     - 0.618
+     - 0.009
+     - 0.000
+     - 0.628
+     - 368.9
+   * - ``u_tx_arbiter``
+     - 0.419
+     - 0.025
+     - 0.001
+     - 0.445
+     - 642.7
+   * - top-level logic
+     - 0.130
+     - 0.267
+     - 0.002
+     - 0.399
+     - 596.5
+   * - hold buffers
+     - 0.169
+     - 0.065
+     - 0.001
+     - 0.234
+     - 349.3
+   * - ``u_hdr_skid``, ``u_cmd_skid``
+     - 0.310
+     - 0.039
+     - 0.000
+     - 0.349
+     - 252.3
+   * - all others
+     - 0.797
+     - 0.174
+     - 0.002
+     - 0.973
+     - 1,082.4
+
+Clock gating
+~~~~~~~~~~~~
+
+In release 1.2, 10,401 of the 12,852 flip-flops (80.9%) sit behind one of
+the RTL's 106 clock gates. The pipelines' stage gates (148 to 515
+flip-flops each) are open in 81% of the workload's cycles, the header skid's
+head register in 92% and the command skid's in 71%, the tail registers in
+about 1%, and the 48 entry gates of the R2T and status queues in 0.9% or less.
+The gates of the transmit arbiter's output and skid registers and of the
+status sequencer's output are open on every cycle. Of the 2,451 flip-flops
+without a gate, 1,827 load under an enable through a multiplexer and took 2.15
+mW: 564 in ``u_r2t_queue``, 506 in ``u_session_params`` (the session
+registers and event counters, clocked on 94% of the cycles, whose outputs
+change in under 0.3% of them), 408 in ``u_status_seq``, 274 in the
+pipelines, 32 in ``u_mbist`` and 31 in ``u_tx_arbiter``.
+``make power_breakdown`` lists every gate with its flip-flops and the share of
+cycles in which its clock runs.
+
+Hold buffers by cause
+~~~~~~~~~~~~~~~~~~~~~
+
+``make hold_causes`` reads the base's final DEF, takes the hold buffers out,
+estimates the wires from placement, and lists every endpoint whose hold
+slack then falls below the repair margin of 20 ps, for each sign-off mode
+and the flow's own constraints at both corners. Each buffer is then given
+the endpoint of the worst hold path through it under the flow's constraints
+at FF, and that endpoint's cause.
+
+.. list-table:: Release 1.2's 4,182 hold buffers by cause (R13 base)
+   :header-rows: 1
+
+   * - Class
+     - Buffers
+     - Without the buffers
+     - Modes and corner that need them
+   * - macro input pins
+     - 1,537
+     - 1,223 miss hold, 314 only the margin
+     - ``func``, ``capture``, ``tap`` at FF
+   * - inputs with a minimum delay of 0 at the mean arrival (``core_clk`` 904, ``ring_clk`` 48, ``tck`` 1)
+     - 953
+     - 893 miss hold
+     - every mode at FF, ten at SS
+   * - crossings timed edge-aligned (``ring_clk`` to ``core_clk`` 561, ``tck`` to ``core_clk`` 11)
+     - 572
+     - 513 miss hold, by up to 118 ps
+     - ``capture`` only (21 also ``shift``)
+   * - scan paths
+     - 562
+     - only the margin (mean slack 17 ps)
+     - FF
+   * - register-to-register data
+     - 255
+     - only the margin
+     - ``func``, ``capture``, ``tap`` at FF
+   * - endpoints that no sign-off mode puts below the margin on placement estimates
+     - 303
+     - 
+     - 10 only under the flow's constraints; the others' cause was not traced further
+
+The repair margin of 20 ps alone accounts for 1,250 of them. The SRAM clock
+pins came 265 to 294 ps after the clock edge at SS, against 253 to 273 ps
+for the flip-flops, so nearly every macro input needed delay. 2,226 of the buffers sit in the west third's open rows,
+953 in channels and corridors (``make hold_buffers``).
+
+Fixes in order of cost
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each fix was judged on a complete layout to the routed ECO (the flow reaches
+it in three minutes) and a sign-off power run; the trial layouts are run
+R14's.
+
+.. list-table:: Power and area fixes, cheapest first (1.0 GHz workload)
+   :header-rows: 1
+
+   * - Fix
+     - Cost
+     - Expected gain
+     - Outcome
+   * - capture on one clock at a time: hold between clocks off the functional D pins in the capture, shift and flow constraints (review item PR-2)
+     - more capture patterns; test document
+     - the 572 crossing buffers
+     - adopted; no crossing endpoint is left below the margin
+   * - delay cells ``HB1xp67`` to ``HB4xp67`` freed for hold repair; the platform bars every ``xp`` cell
+     - pin access and DRC of ``xp`` cells at detailed routing
+     - fewer cells for the same delay
+     - adopted. Release 1.2 already held 2,116 ``xp`` logic cells (``INVxp33``, ``NOR2xp67``, ``NAND2xp67``) from the floorplan stage's repair, which does not apply the don't-use list, and routed DRC-clean; with the delay cells and one-clock capture, 2,774 hold buffers and hold at FF +16.6 ps at sign-off (R14-1)
+   * - clock gates inferred by synthesis for registers with an enable
+     - about 0.26 um2 a gate, a deeper tree behind it, and a lockup latch for every branch that a chain crosses
+     - most of the 2.1 mW of enable flip-flops without a gate
+     - adopted: 212 gates for 903 bits; 14.64 mW, but the clock tree grew by 383 buffers and the chains by 212 lockup latches, for 9,013.7 um2 (R14-1). The session registers and counters got none, since their enables come from the ring crossing, which the constraints bound by an exception
+   * - repair hold once, on global routes, instead of after the tree and again after global routing
+     - none
+     - fewer buffers placed on estimates that later change
+     - measured, not adopted: 3,159 hold buffers (R14-2)
+   * - clock tree of ``BUFx4f`` to ``BUFx16f`` in place of ``BUFx12`` to ``BUFx24``
+     - more levels, insertion and skew to be kept within 350 and 80 ps
+     - a third of the buffers' internal power at the leaves
+     - adopted: 14.19 mW, 0.45 mW less than R14-1 (R14-3)
+   * - sizing down after repair (``repair_timing -recover_power``)
+     - setup slack
+     - area and switching power of cells off the critical paths
+     - measured, not adopted: it gave away the setup slack, to +16.8 ps in the flow's report, for 50 um2 (R14-4); with a setup margin of 35 ps kept, 9 um2 for 6 ps (R14-8)
+   * - lockup latches only where a chain changes clock, not between clock-gate branches of one clock
+     - scan paths between branches timed and repaired as any other
+     - 318 latches, 64 um2
+     - adopted with the next fix
+   * - SRAM clock buffers hung one tree level higher
+     - setup on the macro inputs, whose worst path had 63 ps
+     - the SRAMs' 40 ps lag, and most of the macro-pin hold buffers
+     - adopted: with the lockup change, 2,251 hold buffers, 13.84 mW and 8,734.1 um2 (R14-5); the SRAMs' latency at SS, 240 to 280 ps, now lies within the flip-flops' 247 to 291 ps (R14-6)
+   * - setup repair margin of 35 ps in place of 60 ps
+     - about 15 ps of setup at sign-off
+     - buffers and upsized cells of the last 25 ps
+     - adopted: 2,037 hold buffers, 13.83 mW, 8,683.1 um2 (R14-6); a margin of 28 ps gave 2,310 hold buffers (R14-7), and was not taken
+   * - clock gates in the RTL for the session registers and event counters of ``u_session_params`` (enable: reset, a served ring access, or the counter's event)
+     - 17 gates, an RTL change; every register's value cycle for cycle as before, revision 2's patch applies with an offset
+     - 0.6 mW of the 509 flip-flops clocked on every edge
+     - adopted: 13.01 mW, 2,034 hold buffers, 8,719.1 um2 (R14, the base of release 1.3)
+   * - an earlier clock for the input registers (review item PR-4)
+     - hold on every path that they launch, within 5% of the period
+     - the input buffers, 295 in R14
+     - not needed: the targets are met without it, and the skid registers feed 128-bit selects into both pipelines, whose hold would carry the offset
+   * - RVT in place of LVT on paths with slack at both grades
+     - setup at SS
+     - leakage, which is 0.02 mW at the typical corner
+     - not pursued: no gain on the figures of this release
+
+The hold repair margin stays at 20 ps: the base's hold at FF reads about 3.4
+ps below the flow's margin at sign-off (R14-1: +16.6 ps), and review item PR-1
+asks for at least +13.7 ps.
+
 Test
 ----
 
 Every flip-flop is a scan flip-flop, the TAP's included, on 16 chains whose
 lengths are within 2% of each other, ordered by placement within each clock
 domain and clock-gate branch. A lockup latch is placed wherever a chain
-crosses a domain or a branch. Every clock gate takes ``scan_en`` on its test
+crosses from one clock domain to another. Every clock gate takes ``scan_en`` on its test
 enable. MBIST runs March C- (10 operations a word) on all 11 macros at once,
 one operation a core cycle, so the 256-word ring bounds a run at about 2,560
 cycles, well inside the 10,000 allowed.

@@ -7,9 +7,12 @@ each flip-flop for its scan twin (``SDFHx1``, whose only output is ``QN``)
 after the floorplan and stitches the chains by placement after global
 placement. Within a chain, flip-flops are grouped by clock and by clock-gate
 branch. A lockup latch (``DLLx1``, transparent while its clock is low) is
-placed on the launching clock wherever a chain passes from one group to the
-next. Every clock gate (``ICGx1``) takes ``scan_en`` on its test enable, so all
-gated clocks run while the chains shift. The TAP's twelve flip-flops with
+placed on the launching clock wherever a chain passes from one clock to
+another. Between the branches of one clock the tree balances the gated clocks
+against the free ones, so those steps are timed and repaired as ordinary scan
+paths. Every clock gate (``ICGx1``) takes ``scan_en`` on its test enable, the
+RTL's own gates and those that synthesis infers alike, so all gated clocks
+run while the chains shift. The TAP's twelve flip-flops with
 asynchronous reset have no scan twin, so the TAP carries its own scan
 multiplexers and forms a segment at the head of chain 15.
 
@@ -50,8 +53,8 @@ Modes
    * - ``capture``
      - 1
      - 0
-     - all three at 10 ns, one phase
-     - flip-flops take their functional inputs
+     - one of the three, one 10 ns pulse
+     - flip-flops of the pulsed clock take their functional inputs
 
 With ``scan_mode`` at 1 the TAP's asynchronous reset is held inactive
 whatever ``trst_n`` is, so that the TAP's flip-flops shift. ``core_rst_n`` and
@@ -90,7 +93,7 @@ Ports
    * - ``core_clk``, ``ring_clk``, ``tck``
      - in
      - one 10 ns waveform on all three
-     - one 10 ns waveform on all three
+     - one 10 ns pulse on one of them, the others held low
    * - ``core_rst_n``, ``ring_rst_n``
      - in
      - don't care
@@ -117,10 +120,24 @@ the table below, true or complemented as its ``scan_out`` column gives. A
 full load or unload takes 794 cycles, 7.94 us at 100 MHz, set by the longest
 shift count.
 
-To capture, set ``scan_en`` to 0, give one rising edge on all three clocks,
-and set ``scan_en`` back to 1 before the next edge. Signal paths between the
-three clocks are timed as synchronous in capture, because they share one
-waveform.
+To capture, set ``scan_en`` to 0, give one pulse on one of the three clocks
+while the other two stay low, and set ``scan_en`` back to 1 before the next
+edge. A pattern captures on one clock; patterns for ``core_clk``, ``ring_clk``
+and ``tck`` are applied in turn. Because the launching flip-flops of a path
+between two clocks hold their loaded values while the other clock captures,
+such paths never race, and the capture, shift and layout constraints take
+hold between the clocks off the flip-flops' functional D pins
+(``constraints/test_crossings.sdc``). Scan inputs, lockup latches, clock-gate
+enables and macro pins stay timed between the clocks, and setup in capture
+stays timed as synchronous at 10 ns.
+
+The cost is in patterns, not in stuck-at coverage. A fault on a path between
+two clocks is still launched from the loaded state and observed at the
+receiving clock's capture. The 108 ``ring_clk`` and 50 ``tck`` flip-flops
+capture only in their own patterns, so a test set needs separate captures for
+them. Release 1.2 captured on all three clocks together, which timed 529
+crossing endpoints for hold and took 572 of its 4,182 hold buffers (design
+plan, section Power and area).
 
 Chains
 ------
@@ -138,85 +155,85 @@ Chains
      - 794
      - 794
      - true
-     - 13
+     - 1
      - ``core_clk`` (686 flip-flops), ``ring_clk`` (108)
    * - 1
      - 794
      - 794
      - true
-     - 11
+     - 0
      - ``core_clk``
    * - 2
      - 793
      - 793
      - inverted
-     - 13
+     - 0
      - ``core_clk``
    * - 3
      - 794
      - 794
      - true
-     - 13
+     - 0
      - ``core_clk``
    * - 4
      - 794
      - 794
      - true
-     - 14
+     - 0
      - ``core_clk``
    * - 5
      - 793
      - 793
      - inverted
-     - 9
+     - 0
      - ``core_clk``
    * - 6
      - 794
      - 794
      - true
-     - 6
+     - 0
      - ``core_clk``
    * - 7
      - 793
      - 793
      - inverted
-     - 6
+     - 0
      - ``core_clk``
    * - 8
      - 794
      - 794
      - true
-     - 4
+     - 0
      - ``core_clk``
    * - 9
      - 794
      - 794
      - true
-     - 3
+     - 0
      - ``core_clk``
    * - 10
      - 793
      - 793
      - inverted
-     - 5
+     - 0
      - ``core_clk``
    * - 11
      - 794
      - 794
      - true
-     - 2
+     - 0
      - ``core_clk``
    * - 12
      - 794
      - 794
      - true
-     - 6
+     - 0
      - ``core_clk``
    * - 13
      - 793
      - 793
      - inverted
-     - 1
+     - 0
      - ``core_clk``
    * - 14
      - 794
@@ -228,18 +245,17 @@ Chains
      - 793
      - 792
      - inverted
-     - 2
+     - 1
      - ``tck`` (50 flip-flops, the TAP segment first), ``core_clk`` (743)
 
 The chains hold 12,698 flip-flops: 12,686 scan flip-flops and the 12 of the
 TAP segment. Their lengths differ by one flip-flop, inside the 2% that the
-specification allows. Of the 108 lockup latches, 106 sit where a chain passes
-from one clock-gate branch to another on the same clock, one between
+specification allows. Of the two lockup latches, none sit where a chain
+passes from one clock-gate branch to another on the same clock, one between
 ``core_clk`` and ``ring_clk`` on chain 0, and one between the gated ``tck``
 branch of the TAP's data register and ``core_clk`` on chain 15. The flow's
-repair has resized some of them to ``DLLx2`` and moved a few to
-the low-threshold library. No chain ends on the first stage of a
-synchronizer.
+repair has resized the first to ``DLLx2``. No chain ends on the first stage
+of a synchronizer.
 
 TAP segment
 -----------
@@ -311,12 +327,12 @@ behaviour, not shift hold timing, which sign-off checks in the ``shift`` mode.
 Results
 -------
 
-The figures above come from ``make scan_chains`` and ``make scan_sim`` on the
-final layout of run R13
-(RTL commit 8527ea8, 12,698 flip-flops, 108 lockup latches), release 1.2:
-the metal revision 2 ECO on the base of R12. The chains are those of R08 to
-R11 in length, lockups and domains. The 154 spare flip-flops are on no chain
-(see the design plan). The damaged copies below were made from the layout of run R04.
+The figures above come from ``make scan_chains``, ``make scan_sim`` and
+``make capture_sim`` on the final layout of run R15
+(RTL commit bbdd330, 12,698 flip-flops, 2 lockup latches), release 1.3:
+the metal revision 2 ECO on the base of R14. The chains keep the lengths of
+R08 to R13; the 106 lockup latches between clock-gate branches of release 1.2
+are gone. The 154 spare flip-flops are on no chain (see the design plan). The damaged copies below were made from the layout of run R04.
 
 .. list-table::
    :header-rows: 1
@@ -337,6 +353,8 @@ R11 in length, lockups and domains. The 154 spare flip-flops are on no chain
      - none
    * - shift simulation
      - pass, 858 bits on each chain, no mismatch
+   * - capture simulation
+     - pass, 12,698 flip-flops compared in each of three captures, none masked, no mismatch
 
 Each check was also run on a damaged copy of that layout. A DEF with the scan
 input of one flip-flop of chain 7 cut off failed with chain 7 broken after
@@ -347,4 +365,44 @@ failed on the chain end. A netlist with the scan inputs of two neighbouring
 flip-flops of chain 5 swapped failed the shift simulation on chain 5, with
 416 of 861 bits wrong.
 
-Not checked here: capture-mode simulation, ATPG and fault coverage.
+Capture simulation
+------------------
+
+``make capture_sim`` checks capture mode on the final netlist. Every chain is
+loaded with a seeded pseudo-random state, one clock gives one capture pulse as
+described above, and the chains are unloaded, once for each of ``core_clk``,
+``ring_clk`` and ``tck``. ``tests/capture/capture.py`` traces the chains on
+the final netlist itself and must find them as the chain description gives
+them. It then computes every flip-flop's next state from the synthesized
+netlist of the same RTL at the loaded state: each cell's Liberty function is
+evaluated with 0, 1 and X, the port values of the capture are applied, a
+gated flip-flop takes its next state only if its clock gate's ``ENA`` or
+``SE`` is 1, and the falling-edge ``tdo_q`` is evaluated after the rising
+edge. Flip-flops on the clocks that did not pulse must keep their loaded
+values. The macro outputs are taken from the simulation, whose memories are
+filled with random words at the start; a flip-flop whose next state is still
+unknown is counted as masked. The check fails on any mismatch, on a capture
+that compares nothing, on a missing file or a line it can't read, and on a
+simulation that stops early.
+
+On the final layout of R15, with seed 1:
+
+.. code-block:: text
+
+   capture 0 (core_clk): 12698 compared (12540 on the pulsed clock, 1681 changed by the pulse), 0 masked, 0 mismatches
+   capture 1 (ring_clk): 12698 compared (108 on the pulsed clock, 30 changed by the pulse), 0 masked, 0 mismatches
+   capture 2 (tck): 12698 compared (50 on the pulsed clock, 5 changed by the pulse), 0 masked, 0 mismatches
+   capture PASS
+
+A copy of release 1.2's final netlist with the ``D`` inputs of two
+flip-flops of ``u_cmd_skid.count`` swapped passes the shift simulation and
+fails here with two mismatches, both on chain 15. The simulation has no
+delays, so it checks the capture function, the clock gates and the chain
+order, not capture timing, which sign-off checks in the ``capture`` mode. At a
+random state most clock gates are closed, so one capture changes few of the
+flip-flops behind them, and three captures reach few of the design's
+functions: the base's synthesized netlist, which differs from revision 2 only
+in the IDCODE value and the STATUS revision bits, passes in place of the
+ECO's for seeds 1 to 8.
+
+Not checked here: ATPG and fault coverage.

@@ -83,9 +83,9 @@ dict for {inst pins} $macro_pins {
   set leaf_buffer [[driver_of $best] getInst]
   set parent [[$leaf_buffer findITerm A] getNet]
 
-  # The macro's own buffer, its pin load and the wire to its pins put it about
-  # 40 ps behind the flip-flops of that leaf, which cost hold buffers on every
-  # macro input, so it hangs one level higher.
+  # The macro's own buffer, its pin load and the wire to its pins put it behind
+  # the flip-flops of that leaf, which cost hold buffers on nearly every macro
+  # input, so it hangs one level higher.
   set above [driver_of $parent]
   if { $above != "NULL" && [regexp {^(BUF|HB)} [[[$above getInst] getMaster] getName]] } {
     set parent [[[$above getInst] findITerm A] getNet]

@@ -576,7 +576,9 @@ foreach record $chains {
     if { [lindex $domains end] != $domain } {
       lappend domains $domain
     }
-    if { $previous != "" && [lindex $previous 3] != $domain && $pending == "" } {
+    # a lockup latch is needed where the clock root changes; gate branches of one root are balanced by the tree
+    if { $previous != "" && [lindex [split [lindex $previous 3] /] 0] != [lindex [split $domain /] 0]
+         && $pending == "" } {
       fault "chain $chain: [[lindex $previous 0] getName] ([lindex $previous 3]) to [$inst getName] ($domain) without a lockup latch"
     }
     if { $pending != "" } {
@@ -608,7 +610,7 @@ puts $report "design lichen_dseq"
 puts $report "layout $::env(SCAN_DEF)"
 puts $report "chains $chain_count"
 puts $report "mode shift scan_mode 1 scan_en 1 clocks core_clk ring_clk tck period_ns 10 one_phase"
-puts $report "mode capture scan_mode 1 scan_en 0 clocks core_clk ring_clk tck period_ns 10 one_phase"
+puts $report "mode capture scan_mode 1 scan_en 0 clocks core_clk ring_clk tck period_ns 10 one_at_a_time"
 puts $report "ports scan_in\[15:0\] scan_out\[15:0\] scan_mode scan_en"
 puts $report "timing scan_in changes after a rising edge, scan_out is strobed before the next rising edge"
 foreach summary $summaries {

@@ -7,7 +7,7 @@ Usage: test_doc_check.py TEST.rst SCAN_CHAINS.txt
 import re
 import sys
 
-WORDS = {"zero": 0, "one": 1, "two": 2, "three": 3, "four": 4, "five": 5,
+WORDS = {"none": 0, "zero": 0, "one": 1, "two": 2, "three": 3, "four": 4, "five": 5,
          "six": 6, "seven": 7, "eight": 8, "nine": 9, "ten": 10,
          "eleven": 11, "twelve": 12}
 NUMBER = r"\d{1,3}(?:,\d{3})+|\d+"
@@ -60,11 +60,12 @@ def read_chains(path):
         elif line.startswith("chains "):
             declared = number(fields[1])
         elif line.startswith("mode "):
-            match = re.match(r"mode (\w+) scan_mode ([01]) scan_en ([01]) clocks (.*) period_ns (\d+)", line)
+            match = re.match(r"mode (\w+) scan_mode ([01]) scan_en ([01]) clocks (.*) period_ns (\d+) "
+                             r"(one_phase|one_at_a_time)$", line)
             if not match:
                 raise Unreadable(f"{where}: mode line not understood")
             modes[match.group(1)] = {"scan_mode": match.group(2), "scan_en": match.group(3),
-                                     "period_ns": int(match.group(5))}
+                                     "period_ns": int(match.group(5)), "pulses": match.group(6)}
         elif fields[0] in ("design", "layout", "ports", "timing"):
             continue
         elif current is None:
@@ -264,9 +265,11 @@ def check_modes(tables, modes, faults):
             faults.append(f"mode {mode}: scan_mode {row[1]}, scan_en {row[2]} in the table, "
                           f"{traced['scan_mode']} and {traced['scan_en']} in the chain file")
         periods = numbers(row[3])
-        if periods != [traced["period_ns"]] or "one phase" not in row[3]:
-            faults.append(f"mode {mode}: clocks '{row[3]}' in the table, all at "
-                          f"{traced['period_ns']} ns in one phase in the chain file")
+        phrase, told = {"one_phase": ("one phase", "all at {} ns in one phase"),
+                        "one_at_a_time": ("one of the three", "one at a time, a {} ns pulse")}[traced["pulses"]]
+        if periods != [traced["period_ns"]] or phrase not in row[3]:
+            faults.append(f"mode {mode}: clocks '{row[3]}' in the table, "
+                          f"{told.format(traced['period_ns'])} in the chain file")
     for mode in sorted(set(modes) - seen):
         faults.append(f"mode table: no row for {mode}")
 
@@ -307,7 +310,7 @@ def check_prose(text, tables, chains, faults):
     match = sentence(text, r"lengths (?:differ by (\w+) flip-flops?|are equal)", "the length spread")
     compare("length spread", number(match.group(1) or "0"), max(lengths) - min(lengths))
 
-    match = sentence(text, rf"Of the ({NUMBER}) lockup latches, ({NUMBER}) sit where a chain passes from one "
+    match = sentence(text, rf"Of the ({NUMBER}|[a-z]+) lockup latches, ({NUMBER}|[a-z]+) sit where a chain passes from one "
                            r"clock-gate branch to another on the same clock, (.*?)\. ", "the lockup latches")
     same = [lockup for lockup in lockups if lockup[3].split("/")[0] == lockup[4].split("/")[0]]
     compare("lockup latches", number(match.group(1)), len(lockups))

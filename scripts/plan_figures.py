@@ -1,0 +1,81 @@
+"""The release's figures of the design plan (section Power and area) against
+their targets, from the sign-off runs of both grades, their MBIST power runs
+and the hold-buffer report. These are the plan's figures, not sign-off
+limits; a missing report or figure fails.
+
+usage: plan_figures.py SIGNOFF_ROOT HOLD_BUFFER_REPORT
+SIGNOFF_ROOT holds lichen_dseq_1ghz, lichen_dseq and their _mbist_power runs
+and the power breakdowns that make power_breakdown writes beside them.
+"""
+
+import json
+import re
+import sys
+
+root, hold_report = sys.argv[1], sys.argv[2]
+
+# release 1.2 (run R13): cell power at the 900 MHz workload and of the MBIST
+# runs, and hold at FF, which release 1.3 must not exceed or undercut
+TARGETS = [
+    ("cell power, 1.0 GHz workload (mW)", "power", "lichen_dseq_1ghz", "<=", 13.5),
+    ("cell power, 900 MHz workload (mW)", "power", "lichen_dseq", "<=", 13.59),
+    ("cell power, MBIST run at 1.0 GHz (mW)", "power", "lichen_dseq_1ghz_mbist_power", "<=", 7.84),
+    ("cell power, MBIST run at 900 MHz (mW)", "power", "lichen_dseq_mbist_power", "<=", 7.06),
+    ("hold buffers", "hold_buffers", None, "<=", 2100),
+    ("cell area (um2)", "area", "lichen_dseq_1ghz", "<=", 8725.0),
+    ("hold at FF, 1.0 GHz (ps)", "hold", "lichen_dseq_1ghz", ">=", 13.7),
+    ("hold at FF, 900 MHz (ps)", "hold", "lichen_dseq", ">=", 13.7),
+]
+
+
+def fail(message):
+    sys.exit(f"plan figures: FAIL {message}")
+
+
+def report(run):
+    try:
+        with open(f"{root}/{run}/report.json") as handle:
+            return json.load(handle)["figures"]
+    except (OSError, KeyError, ValueError) as error:
+        fail(f"{root}/{run}/report.json: {error}")
+
+
+def cell_power(run):
+    path = f"{root}/{run}_power.txt" if not run.endswith("_mbist_power") else f"{root}/{run}.txt"
+    try:
+        with open(path) as handle:
+            match = re.search(r"^cell power: ([0-9.]+) mW", handle.read(), re.M)
+    except OSError as error:
+        fail(error)
+    if not match:
+        fail(f"no cell power line in {path}")
+    return float(match.group(1))
+
+
+def hold_buffers():
+    try:
+        with open(hold_report) as handle:
+            match = re.search(r"^hold buffers: (\d+) in ", handle.read(), re.M)
+    except OSError as error:
+        fail(error)
+    if not match:
+        fail(f"no count in {hold_report}")
+    return int(match.group(1))
+
+
+missed = 0
+for name, kind, run, relation, target in TARGETS:
+    if kind == "power":
+        value = cell_power(run)
+    elif kind == "hold_buffers":
+        value = hold_buffers()
+    elif kind == "area":
+        value = float(report(run)["cell_area_um2"])
+    else:
+        value = float(report(run)["hold_slack_ns"]) * 1000.0
+    met = value <= target if relation == "<=" else value >= target
+    missed += not met
+    print(f"plan figures: {'met ' if met else 'MISS'} {name}: {value:,.2f} {relation} {target:,}")
+if missed:
+    sys.exit(f"plan figures: FAIL {missed} of {len(TARGETS)} missed")
+print(f"plan figures: PASS {len(TARGETS)} of {len(TARGETS)}")
