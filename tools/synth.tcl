@@ -52,8 +52,8 @@ if {$sdc ne ""} {
 }
 
 # Registers that load under an enable get a clock gate in place of their
-# hold multiplexer: in release 1.2, 1,760 such flip-flops without a gate were
-# clocked on every edge and took 2.1 mW of the 15.1 mW in cells at the 1.0 GHz
+# hold multiplexer: in release 1.2, 1,827 such flip-flops without a gate were
+# clocked on every edge and took 2.15 mW of the 15.07 mW in cells at the 1.0 GHz
 # workload. The gates' test enables are tied low here and joined to scan_en
 # when the layout inserts scan.
 set_clock_gating -cells ICGx1_ASAP7_75t_R
