@@ -9,15 +9,17 @@
 # modes. The exception names only the D pins of edge-triggered flip-flops;
 # scan inputs, the lockup latches of the chains, clock-gate enables and macro
 # pins stay timed, and setup between the clocks stays as each mode sets it.
+
+# D pins of each clock's flip-flops
 foreach capture {core_clk ring_clk tck} {
   set registers [all_registers -clock [get_clocks $capture] -edge_triggered -cells]
-  set functional_d [get_pins -quiet -of_objects $registers -filter "lib_pin_name == D"]
-  if { [llength $functional_d] == 0 } {
+  set functional_d($capture) [get_pins -quiet -of_objects $registers -filter "lib_pin_name == D"]
+  if { [llength $functional_d($capture)] == 0 } {
     error "test crossings: no flip-flop D pin on $capture"
   }
-  foreach launch {core_clk ring_clk tck} {
-    if { $launch != $capture } {
-      set_false_path -hold -from [get_clocks $launch] -to $functional_d
-    }
-  }
+}
+
+# ring requests and answers, MBIST start and results; ring_clk and tck share no path
+foreach {launch capture} {ring_clk core_clk core_clk ring_clk tck core_clk core_clk tck} {
+  set_false_path -hold -from [get_clocks $launch] -to $functional_d($capture)
 }
