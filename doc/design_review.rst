@@ -221,8 +221,8 @@ design plan).
    * - PR-2
      - Pulsing one clock at a time in capture removes the crossings' hold needs only if the flow's repair, which reads the flow's own constraints, and the shift mode, in which the scan cells keep a hold arc on D, carry the same exception; an exception wider than the functional D pins would leave scan paths or lockup latches untimed.
      - serious
-     - ``constraints/test_crossings.sdc``, sourced alike by the capture, shift and flow constraints, takes hold between clocks off the D pins of edge-triggered flip-flops only, with its reason. The test document gives the new procedure and its cost in patterns.
-     - the ``exceptions`` and ``sdc`` checks of both sign-off runs; ``make hold_causes`` on R14 (one crossing endpoint left below the margin: ``scan_out[0]``, a port path from the last flip-flop of chain 0); ``make capture_sim`` with one capture per clock
+     - ``constraints/test_crossings.sdc``, sourced alike by the capture, shift and flow constraints (the flow's once the clock tree is built), takes hold off the D pins of scan flip-flops only, for the four clock pairs that have paths, with its reason. The TAP's asynchronous-reset flip-flops, which take scan data through D, stay timed. The test document gives the new procedure and its cost in patterns.
+     - the ``exceptions``, ``constrained`` and ``sdc`` checks of both sign-off runs (R15; the first two failed on earlier forms of the file: an exception for ``ring_clk`` and ``tck``, which share no path, and a hold cut on ``scan_in[15]``); ``make hold_causes`` on R14 (one crossing endpoint left below the margin: ``scan_out[0]``, a port path from the last flip-flop of chain 0); ``make capture_sim`` with one capture per clock
    * - PR-3
      - Metal revision 2 makes the worst hold path at FF, into ``answer_data[29]``, and a metal-only change cannot repair hold. A base accepted before revision 2 is replayed on it may miss the hold figure after the ECO.
      - serious

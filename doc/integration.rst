@@ -5,8 +5,8 @@ Lichen-DSEQ is handed to chip integration as a hard block of 184.302 x
 122.850 um, routed on M1 to M7, with its supplies on M8 and M9 straps that
 take bumps directly. ``make handoff`` writes every view into
 ``build/handoff`` from the final layout, and ``make signoff`` builds them as
-part of its run. The views are those of release 1.2, the metal revision 2
-ECO on the base of R12, and the figures below come from its run R13. One
+part of its run. The views are those of release 1.3, the metal revision 2
+ECO on the base of R14, and the figures below come from its run R15. One
 layout serves both speed grades, 900 MHz and 1.0 GHz; only the constraints,
 the timing views and power differ between them (see the interface
 specification, section Speed grades).
@@ -116,23 +116,23 @@ of the views, so a view can be tighter than the block, never looser.
      - Skew at FF
      - Run
    * - ``core_clk``
-     - 294.0 ps
-     - 41.4 ps
-     - 188.3 ps
-     - 38.5 ps
-     - R13
+     - 309.6 ps
+     - 58.3 ps
+     - 182.9 ps
+     - 33.6 ps
+     - R15
    * - ``ring_clk``
-     - 108.7 ps
-     - 6.0 ps
-     - 59.3 ps
-     - 3.0 ps
-     - R13
+     - 133.9 ps
+     - 4.7 ps
+     - 73.8 ps
+     - 6.4 ps
+     - R15
    * - ``tck``
-     - 103.7 ps
-     - 4.0 ps
-     - 63.9 ps
-     - 9.7 ps
-     - R13
+     - 136.5 ps
+     - 2.1 ps
+     - 78.6 ps
+     - 5.0 ps
+     - R15
 
 Insertion is the latest arrival at a flip-flop or macro clock pin, measured
 from the clock port on the extracted final layout, and skew is the spread of
@@ -140,13 +140,16 @@ arrivals over those pins. The lockup latches are left out. The
 specification holds insertion to 350 ps and skew to 80 ps, to match the
 neighbouring blocks.
 
-The smallest margin inside the block is hold at FF, +13.7 ps (R13), the
-worst over every mode with 5% OCV and the 8 ps hold uncertainty, the same at
-both grades; in the mission modes it is +16.2 ps. Timed flat across a
-hierarchy, hold inside a block can read 4 to 6 ps worse than the block timed
-alone. A flat top must therefore leave 6 ps of the margin for that, and can
-spend at most 7.7 ps (R13) on its own uncertainty and derates on the block's
-paths. Setup has +64.9 ps at 1.0 GHz and +175.9 ps at 900 MHz (R13).
+The smallest margin inside the block is hold at FF, +17.3 ps (R15) in
+``mbist`` and +17.5 ps in the other modes, the worst over every mode with 5%
+OCV and the 8 ps hold uncertainty, the same at both grades. Timed flat across
+a hierarchy, hold inside a block can read 4 to 6 ps worse than the block
+timed alone. A flat top must therefore leave 6 ps of the margin for that,
+and can spend at most 11.3 ps (R15) on its own uncertainty and derates on the
+block's paths; release 1.2 left 7.7 ps. Setup has +62.3 ps at 1.0 GHz and
++173.3 ps at 900 MHz (R15). In the ``capture`` and ``shift`` views, hold is
+not checked between two clocks into the scan flip-flops' D pins, since
+capture pulses one clock at a time.
 
 Power
 -----
@@ -160,32 +163,37 @@ Power
      - Static drop, worst rail, at 1.25 times the load
      - Run
    * - 1.0 GHz, sustained workload
-     - 45.2 mW, of which macros 30.1 mW
-     - 1.57% (11.0 mV on VDD)
-     - 2.11% (14.8 mV on VDD)
-     - R13
+     - 43.1 mW, of which macros 30.1 mW
+     - 1.61% (11.3 mV on VDD)
+     - 2.60% (18.2 mV on VDD)
+     - R15
    * - 1.0 GHz, all-macro MBIST
-     - 37.9 mW, of which macros 30.1 mW
-     - 1.54% (10.8 mV on VDD)
-     - 2.08% (14.5 mV on VDD)
-     - R13
+     - 36.0 mW, of which macros 30.1 mW
+     - 1.55% (10.9 mV on VDD)
+     - 2.53% (17.7 mV on VDD)
+     - R15
    * - 900 MHz, sustained workload
-     - 40.6 mW, of which macros 27.1 mW
-     - 1.41% (9.9 mV on VDD)
-     - 1.90% (13.3 mV on VDD)
-     - R13
+     - 38.7 mW, of which macros 27.0 mW
+     - 1.45% (10.1 mV on VDD)
+     - 2.34% (16.4 mV on VDD)
+     - R15
    * - 900 MHz, all-macro MBIST
-     - 34.1 mW, of which macros 27.0 mW
-     - 1.39% (9.7 mV on VDD)
-     - 1.87% (13.1 mV on VDD)
-     - R13
+     - 32.3 mW, of which macros 27.0 mW
+     - 1.39% (9.8 mV on VDD)
+     - 2.27% (15.9 mV on VDD)
+     - R15
 
 The drop is taken from bump pads on a 50 um checkerboard that starts at
 (25, 25) um, VDD where the column and row indices add up to an even number.
 Drops add between levels. The specification allows 3% per rail at 1.25
-times the heavier load, and the block takes 2.11% of it at 1.0 GHz and 1.90%
-at 900 MHz (R13), so the bumps and the package must take no more than the
-remaining 0.89% at 1.0 GHz, or 1.10% at 900 MHz, at 1.25 times the load. The
+times the heavier load, and the block takes 2.60% of it at 1.0 GHz and 2.34%
+at 900 MHz (R15), so the bumps and the package must take no more than the
+remaining 0.40% at 1.0 GHz, or 0.66% at 900 MHz, at 1.25 times the load.
+Release 1.2 took 2.11% and 1.90% with more power: the block's worst VDD point
+now lies on M1 under two clock buffers side by side at (83.5, 30.0) um, the
+tree's top-level ``clkbuf_1_0__f_core_clk`` and the SRAM clock buffer of
+``u_bm0_hi``, where release 1.2's was beside the SRAM clock buffer of
+``u_bm1_hi``. The
 macro loads are the locked ones of each grade (3 and 2 mW at 900 MHz, 3.34
 and 2.23 mW at 1.0 GHz, for each 128x64 or 256x64 and each 64x64 macro), so
 power and drop are estimates.
@@ -198,10 +206,9 @@ after tapeout. The design plan gives their mix and grid. A group's cells are
 named ``spare_G_CELL_N``, where ``G`` is the grid column and row
 (``spare_4_2``) or ``extra_N`` for a group that fills a gap, and their tie net
 is ``spare_G_tie``. ``spare_cells.txt`` lists every group's place and the
-cells that no ECO has used yet. Release 1.2 uses four of them for metal
-revision 2: an inverter and a NOR2 of group ``spare_3_6`` and an AO22 of
-``spare_2_6`` beside the TAP, and a NOR2 of ``spare_1_6`` beside the session
-registers. A whole group lies within 14.4 um of every row point, in the
+cells that no ECO has used yet. Release 1.3 uses four of them for metal
+revision 2: an inverter, a NOR2 and an AO22 of group ``spare_2_3`` beside
+the TAP, and a NOR2 of ``spare_1_6`` beside the session registers. A whole group lies within 14.4 um of every row point, in the
 channels between macro pairs and the corridors along the core edges too
 (``make spare_reach``).
 
@@ -220,7 +227,10 @@ Test
 
 Scan and the test modes are described in Lichen-DSEQ test modes and scan
 chains, and the TAP and MBIST registers in the Test access port section of
-the Lichen-DSEQ interface specification. The IDCODE manufacturer field is a
-placeholder. The value is built into the netlist, so replacing it at chip
+the Lichen-DSEQ interface specification. Capture pulses one clock at a time, so the
+tester applies separate capture patterns for ``core_clk``, ``ring_clk`` and
+``tck``, and the block's timing views of the ``capture`` and ``shift`` modes
+carry no hold check between clocks into the flip-flops' functional D pins.
+The IDCODE manufacturer field is a placeholder. The value is built into the netlist, so replacing it at chip
 integration needs a rebuild of the block, or a metal-only ECO with spare
 cells like the one that set the version field to the metal revision.

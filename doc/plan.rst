@@ -702,8 +702,10 @@ Spare cells
 -----------
 
 Spare cells let a fix after tapeout be made in the metal layers alone. They
-are placed in 77 groups of 17 cells, 1,309 cells in all, which is 2.3% of the
-56,382 cells of the final layout (taps, fill and macros aside). Each group is
+are placed in 77 groups of 17 cells, 1,309 cells in all, which is 2.4% of the
+53,561 cells of release 1.3's final layout (taps, fill and macros aside; 2.3%
+of release 1.2's 56,382). The reach sets their number, so a smaller design
+holds a larger share. Each group is
 two rows high and 5.08 um wide.
 
 .. list-table:: One spare group

@@ -144,3 +144,30 @@ table give the paths, the diagnosis and the fix.
      - 0
      - 0 (deck, 215 of 247 windows over twenty samples)
      - 8,995 um2
+   * - R14-1 to R14-8, trials for release 1.3
+     - 8527ea8 (R14-1 to R14-6), bbdd330 (R14-7, R14-8)
+     - trial layouts to the routed ECO, each judged at the flow's report and a sign-off power run (``runs/r14_base.rst``)
+     - +16.8 to +71.5 ps
+     - 0
+     - 
+     - 0
+     - 
+     - 8,683 to 9,016 um2
+   * - R14, base of release 1.3
+     - bbdd330
+     - the base with inferred and RTL clock gates, one-clock capture, delay cells, a lean clock tree, laid out anew from a fresh clone of 777b7af; the flow's final report at 1.0 GHz (no sign-off run of its own)
+     - +57.3 ps
+     - 0
+     - +18.0 ps
+     - 0
+     - 0 (router)
+     - 8,719 um2
+   * - R15, release 1.3
+     - bbdd330 and ``eco/revision2.patch``
+     - metal-only ECO on R14 (4 spare cells, 13 nets), full sign-off of the 1.0 GHz and the 900 MHz grade in the same run, SIGNOFF PASS both; release bars SIGNOFF PASS for both
+     - +62.3 ps at 1.0 GHz, +173.3 ps at 900 MHz
+     - 0
+     - +17.3 ps
+     - 0
+     - 0 (deck, 50 of 247 windows)
+     - 8,719 um2

@@ -4,7 +4,10 @@ R14: the base of release 1.3, power and area recovered
 The base is the RTL of commit bbdd330, release 1.0's with clock gates on the
 session registers and event counters of ``u_session_params``, synthesized
 at 1.0 ns with inferred clock gates and laid out anew with spare cells, at
-the 1.0 GHz grade. The plan behind it is the power and area section of the
+the 1.0 GHz grade, as the base half of one ``make signoff
+SIGNOFF_FLAGS=--record`` from a fresh clone of commit 777b7af with an empty
+build folder; R15 is the ECO and the sign-off runs of both grades in the same
+run. The plan behind it is the power and area section of the
 design plan, which breaks release 1.2 (R13) down by group, unit, clock gate
 and hold-buffer cause. This record gives the trial layouts that decided each
 fix, and the base's own figures from the flow and the project's reports; its
