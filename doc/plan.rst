@@ -579,8 +579,9 @@ at FF, and that endpoint's cause.
 
 The repair margin of 20 ps alone accounts for 1,250 of them. The SRAM clock
 pins came 265 to 294 ps after the clock edge at SS, against 253 to 273 ps
-for the flip-flops, so nearly every macro input needed delay. 2,226 of the buffers sit in the west third's open rows,
-953 in channels and corridors (``make hold_buffers``).
+for the flip-flops, so nearly every macro input needed delay. 2,226 of the
+buffers sit in the west third's open rows, 953 in channels and corridors
+(``make hold_buffers``).
 
 Fixes in order of cost
 ~~~~~~~~~~~~~~~~~~~~~~

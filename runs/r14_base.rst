@@ -162,6 +162,13 @@ Hold buffers
       174  input port on core_clk, minimum delay 0 at the mean arrival misses hold              mbist fast
       110  input port on core_clk, minimum delay 0 at the mean arrival within the margin only   mbist fast
 
+``make hold_buffers`` finds them in 1,293 ``HB1xp67``, 279 ``HB2xp67``, 233
+``HB3xp67`` and 229 ``HB4xp67`` cells. By the pins they finally drive, 749
+serve macro pins, 612 scan inputs, 457 register data inputs and 215 gate
+inputs. 744 sit in channels and corridors (575 of them in the middle third,
+where the SRAM channels are) and 1,290 in open rows (684 in the west third),
+where release 1.2 had 953 and 3,229.
+
 The crossings of release 1.2's capture mode are gone (one endpoint between
 clocks is left below the margin, ``scan_out[0]``, a port path). Macro pins
 still take 749 buffers, 559 of them on inputs that miss hold without them.
