@@ -28,7 +28,7 @@ BASE_CONFIG = signoff/lichen_dseq_base.toml
 SIGNOFF_JOBS = 8
 SIGNOFF_FLAGS ?=
 
-.PHONY: all model signoff signoff_early signoff_function views own_checks hold_buffers hold_causes spare_check spare_reach scan_chains test_doc vt_share mbist_power power_breakdown plan_figures drc_seeds eco_source
+.PHONY: all model signoff signoff_early signoff_function views own_checks hold_buffers hold_causes spare_check spare_reach scan_chains scan_lockup_test test_doc vt_share mbist_power power_breakdown plan_figures drc_seeds eco_source
 
 all: place
 
@@ -66,6 +66,20 @@ scan_chains:
 	$(OPENROAD) -no_init -threads 4 -exit scripts/scan_chains.tcl > $(HANDOFF_DIR)/scan_chains.log 2>&1; \
 	status=$$?; grep '^scan' $(HANDOFF_DIR)/scan_chains.log; exit $$status
 
+# The chain trace's own test: a copy of the final layout with one lockup latch
+# between two branches of one clock bypassed must fail the trace, on that
+# crossing and nothing else.
+SCAN_BYPASS_DIR = build/scan_bypass
+
+scan_lockup_test: scan_chains
+	rm -rf $(SCAN_BYPASS_DIR) && mkdir -p $(SCAN_BYPASS_DIR)
+	python3 tests/scan/bypass_lockup.py $(SCAN_CHAINS) $(SCAN_DEF) $(SCAN_BYPASS_DIR)/bypassed.def
+	if $(MAKE) --no-print-directory scan_chains SCAN_DEF=$(SCAN_BYPASS_DIR)/bypassed.def HANDOFF_DIR=$(SCAN_BYPASS_DIR) \
+		> $(SCAN_BYPASS_DIR)/trace.log 2>&1; then echo "scan lockup test: the trace passed a bypassed lockup latch"; exit 1; fi
+	grep '^scan: FAIL' $(SCAN_BYPASS_DIR)/trace.log
+	[ "$$(grep -c '^scan: FAIL' $(SCAN_BYPASS_DIR)/trace.log)" = 1 ] && grep -q '^scan: FAIL chain .* without a lockup latch$$' $(SCAN_BYPASS_DIR)/trace.log \
+		&& echo "scan lockup test: the trace fails on the bypassed lockup latch alone"
+
 # the chain table and figures of the test document against the chains traced from the final layout
 test_doc: scan_chains
 	python3 scripts/test_doc_check.py doc/test.rst $(SCAN_CHAINS)
@@ -81,7 +95,7 @@ vt_share:
 # the project's own checks: clock insertion and skew at both corners of the
 # base and of the ECO, the spare cells of both and their reach, the ECO
 # stage's refusal and its stale-name test, the scan chains with shift and
-# capture, the test document, Vt share and utilization of the ECO, and the
+# capture, the test document, the chain trace's failure on a bypassed lockup, Vt share and utilization of the ECO, and the
 # hold buffers
 own_checks: eco
 	$(MAKE) layout_report REPORT_STAGE=final
@@ -93,6 +107,7 @@ own_checks: eco
 	$(MAKE) scan_sim
 	$(MAKE) capture_sim
 	$(MAKE) test_doc
+	$(MAKE) scan_lockup_test
 	$(MAKE) vt_share
 	$(MAKE) hold_buffers
 

@@ -655,8 +655,12 @@ Test
 
 Every flip-flop is a scan flip-flop, the TAP's included, on 16 chains whose
 lengths are within 2% of each other, ordered by placement within each clock
-domain and clock-gate branch. A lockup latch is placed wherever a chain
-crosses from one clock domain to another. Every clock gate takes ``scan_en`` on its test
+domain and clock-gate branch. A lockup latch (``DLLx1``) is placed wherever a
+chain crosses domains or clock-gate branches, as the specification requires:
+from one clock to another, from one clock-gate branch to another, and between
+a gated branch and the free-running clock of the same domain in either
+direction. Release 1.3 kept latches only between domains and missed this
+rule; release 1.3.1 restores it (review item RL-1). Every clock gate takes ``scan_en`` on its test
 enable. MBIST runs March C- (10 operations a word) on all 11 macros at once,
 one operation a core cycle, so the 256-word ring bounds a run at about 2,560
 cycles, well inside the 10,000 allowed.

@@ -7,10 +7,12 @@ each flip-flop for its scan twin (``SDFHx1``, whose only output is ``QN``)
 after the floorplan and stitches the chains by placement after global
 placement. Within a chain, flip-flops are grouped by clock and by clock-gate
 branch. A lockup latch (``DLLx1``, transparent while its clock is low) is
-placed on the launching clock wherever a chain passes from one clock to
-another. Between the branches of one clock the tree balances the gated clocks
-against the free ones, so those steps are timed and repaired as ordinary scan
-paths. Every clock gate (``ICGx1``) takes ``scan_en`` on its test enable, the
+placed on the launching clock wherever a chain crosses domains or clock-gate
+branches, as the specification requires: from one clock to another, from one
+clock-gate branch to another, and between a gated branch and the
+free-running clock of the same domain in either direction. Release 1.3 kept
+latches only between clocks, against that rule; release 1.3.1 restores them.
+Every clock gate (``ICGx1``) takes ``scan_en`` on its test enable, the
 RTL's own gates and those that synthesis infers alike, so all gated clocks
 run while the chains shift. The TAP's twelve flip-flops with
 asynchronous reset have no scan twin, so the TAP carries its own scan

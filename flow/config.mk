@@ -27,7 +27,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 # The platform bars every xp cell; of those, the delay cells HB1xp67 to HB4xp67 are freed for hold
 # repair, which otherwise strings plain buffers (release 1.2: 4,182 hold buffers).
 XP_LOGIC = A2O1A1*xp* AOI*xp* HAxp* INVxp* MAJIxp* NAND*xp* NOR*xp* O2A1O1*xp* OAI*xp* XNOR2xp* XOR2xp*
-override export DONT_USE_CELLS = *x1p*_ASAP7* $(foreach cell,$(XP_LOGIC),$(cell)_ASAP7*) SDF* ICG* DFFHQx4*
+# ICGx2_ASAP7_75t_R is freed for the tree builder: a gate of four flip-flops
+# also clocks its branch's lockup latch, and ICGx1 then got two tree buffers
+# under it (1,365 clock buffers against 816); sized up, the gate drives its
+# five sinks alone (1,025).
+override export DONT_USE_CELLS = *x1p*_ASAP7* $(foreach cell,$(XP_LOGIC),$(cell)_ASAP7*) SDF* ICGx1* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* ICGx2*_L ICGx2*_SL DFFHQx4*
 
 # the register files ship without layout
 export GDS_ALLOW_EMPTY = fake.*

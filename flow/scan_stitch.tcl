@@ -1,9 +1,10 @@
-# Flops are grouped by clock root and clock-gate branch and ordered in
-# serpentine bands, and the sequence is cut into 16 chains of equal length. A
-# lockup latch on the launching clock goes wherever a chain passes from one
-# clock root to another. Between the branches of one root the tree balances
-# the gated clocks against the free ones, so those steps are timed and
-# repaired like any other scan path.
+# Flops are grouped by clock root and clock-gate branch. Each group is
+# ordered in serpentine bands, the groups of one clock follow each other by
+# placement, and the sequence is cut into 16 chains of equal length, each cut
+# moved a few flops onto a group boundary where one lies near. A lockup latch
+# on the launching clock goes wherever a chain passes from one clock root, or
+# from one clock-gate branch, to another, free-running to gated and gated to
+# free-running included.
 # The TAP's asynchronous-reset flops are a segment of the RTL from scan_in[15]
 # to scan_out[15]; it heads chain 15 and counts in its length.
 
@@ -88,12 +89,65 @@ foreach inst [$block getInsts] {
   lappend elements [list [join $group /] $row $key $inst [$inst findITerm SI]]
 }
 
-# tck groups first, so that chain 15 goes on from the TAP segment in its own domain
+# Within each group the flops keep their serpentine order. The groups of one
+# clock root are ordered by their centroids in serpentine bands of four flop
+# bands, and each is entered from the end nearer to where the one before it
+# left off. tck comes first, so that chain 15 goes on from the TAP segment in
+# its own domain.
 set elements [lsort -index 2 -integer $elements]
 set elements [lsort -index 1 -integer $elements]
 set elements [lsort -index 0 $elements]
-set elements [concat [lsearch -all -inline -glob -index 0 $elements tck/*] \
-  [lsearch -all -inline -not -glob -index 0 $elements tck/*]]
+set group_members [dict create]
+foreach element $elements {
+  dict lappend group_members [lindex $element 0] $element
+}
+proc element_xy { element } {
+  return [[lindex $element 3] getLocation]
+}
+set roots {}
+foreach group [dict keys $group_members] {
+  set root [lindex [split $group /] 0]
+  set members [dict get $group_members $group]
+  set sum_x 0
+  set sum_y 0
+  foreach element $members {
+    lassign [element_xy $element] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set cx [expr {$sum_x / [llength $members]}]
+  set cy [expr {$sum_y / [llength $members]}]
+  set group_row [expr {$cy / (4 * $band)}]
+  dict lappend roots $root [list $group $group_row [expr {$group_row % 2 ? -$cx : $cx}]]
+}
+set root_order [lsort [dict keys $roots]]
+if { "tck" in $root_order } {
+  set root_order [concat tck [lsearch -all -inline -not -exact $root_order tck]]
+}
+set elements {}
+set group_count 0
+set gated_count 0
+foreach root $root_order {
+  set groups [lsort -integer -index 2 [dict get $roots $root]]
+  set groups [lsort -integer -index 1 $groups]
+  foreach entry $groups {
+    set group [lindex $entry 0]
+    incr group_count
+    if { [lindex [split $group /] 1] ne "root" } {
+      incr gated_count
+    }
+    set members [dict get $group_members $group]
+    if { [llength $elements] > 0 } {
+      lassign [element_xy [lindex $elements end]] px py
+      lassign [element_xy [lindex $members 0]] fx fy
+      lassign [element_xy [lindex $members end]] lx ly
+      if { abs($lx - $px) + abs($ly - $py) < abs($fx - $px) + abs($fy - $py) } {
+        set members [lreverse $members]
+      }
+    }
+    lappend elements {*}$members
+  }
+}
 
 set total [llength $elements]
 if { $total < $chain_count } {
@@ -120,15 +174,14 @@ proc first_stage { element } {
   return 0
 }
 
-# A lockup latch takes the last flop of a clock root on its data pin, with no
-# scan multiplexer between, so a synchronizer's first stage must not end a
-# root's run: it would then feed a second cell beside its second stage.
+# A lockup latch takes the last flop of a group on its data pin, with no scan
+# multiplexer between, so a synchronizer's first stage must not end a group's
+# run: it would then feed a second cell beside its second stage.
 set count [llength $elements]
 for {set i 0} {$i < $count - 1} {incr i} {
   set here [lindex $elements $i]
   set group [lindex $here 0]
-  set root [lindex [split $group /] 0]
-  if { $root eq [lindex [split [lindex $elements [expr {$i + 1}] 0] /] 0] || ![first_stage $here] } {
+  if { $group eq [lindex $elements [expr {$i + 1}] 0] || ![first_stage $here] } {
     continue
   }
   for {set j [expr {$i - 1}]} {$j >= 0 && [lindex $elements $j 0] eq $group \
@@ -213,11 +266,32 @@ set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
 set lengths {}
 set length_total [expr {$total + $segment_length}]
 
+# Cuts between chains: each equal share is moved by up to cut_reach flops onto
+# a group boundary where one lies that near, since a chain's end and the next
+# chain's start need no latch. The lengths then differ by at most twice that
+# reach plus one, well inside the 2% that the chains may differ.
+set cut_reach 5
+set cuts [list [expr {-$segment_length}]]
+for {set slice 1} {$slice < $chain_count} {incr slice} {
+  set cut [expr {$slice * $length_total / $chain_count - $segment_length}]
+  foreach offset {0 1 -1 2 -2 3 -3 4 -4 5 -5} {
+    set at [expr {$cut + $offset}]
+    if { abs($offset) <= $cut_reach && $at > 0 && $at < $total
+      && [lindex $elements [expr {$at - 1}] 0] ne [lindex $elements $at 0] } {
+      set cut $at
+      break
+    }
+  }
+  lappend cuts $cut
+}
+lappend cuts $total
+
 # chain 15 takes the head of the sequence, after the segment, and chain 0 its tail
+set crossings 0
 for {set slice 0} {$slice < $chain_count} {incr slice} {
   set chain [expr {$chain_count - 1 - $slice}]
-  set first [expr {$slice * $length_total / $chain_count - $segment_length}]
-  set last [expr {($slice + 1) * $length_total / $chain_count - 1 - $segment_length}]
+  set first [lindex $cuts $slice]
+  set last [expr {[lindex $cuts [expr {$slice + 1}]] - 1}]
   set members [lrange $elements [expr {max($first, 0)}] $last]
 
   # the chain must not end on a synchronizer's first stage
@@ -247,7 +321,8 @@ for {set slice 0} {$slice < $chain_count} {incr slice} {
   }
   foreach element $members {
     lassign $element group row key inst scan_pin
-    if { $previous != "" && [lindex [split [lindex $previous 0] /] 0] != [lindex [split $group /] 0] } {
+    if { $previous != "" && [lindex $previous 0] ne $group } {
+      incr crossings
       set launch [lindex $previous 3]
       set lockup [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$lockups"]
       [$lockup findITerm CLK] connect [[$launch findITerm CLK] getNet]
@@ -283,4 +358,4 @@ for {set slice 0} {$slice < $chain_count} {incr slice} {
 # the lockup latches join the supply nets
 global_connect
 
-utl::info FLW 923 "scan chains: $chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, $lockups lockup latches"
+utl::info FLW 923 "scan chains: $chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops; [llength $root_order] clock roots, $group_count clock groups of which $gated_count gated branches; $crossings crossings, $lockups lockup latches"

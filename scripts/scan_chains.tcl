@@ -545,6 +545,8 @@ foreach inst [$block getInsts] {
 }
 
 # domains, lockups, shift cycles
+set crossings 0
+set all_domains {}
 # Time counts in half periods from scan_in, which changes just after a rising
 # edge. A shift cycle is one rising edge, and scan_out is strobed before the next.
 set lengths {}
@@ -573,12 +575,15 @@ foreach record $chains {
       continue
     }
     incr length
+    dict set all_domains $domain 1
     if { [lindex $domains end] != $domain } {
       lappend domains $domain
     }
-    # a lockup latch is needed where the clock root changes; gate branches of one root are balanced by the tree
-    if { $previous != "" && [lindex [split [lindex $previous 3] /] 0] != [lindex [split $domain /] 0]
-         && $pending == "" } {
+    # a lockup latch is needed wherever the clock root or the clock-gate branch changes
+    if { $previous != "" && [lindex $previous 3] != $domain } {
+      incr ::crossings
+    }
+    if { $previous != "" && [lindex $previous 3] != $domain && $pending == "" } {
       fault "chain $chain: [[lindex $previous 0] getName] ([lindex $previous 3]) to [$inst getName] ($domain) without a lockup latch"
     }
     if { $pending != "" } {
@@ -639,6 +644,17 @@ foreach summary $summaries {
   puts [format "scan: chain %2d length %4d shift %4d parity %-8s lockups %2d domains %d" \
     $chain $length $cycles [expr {$parity ? "inverted" : "true"}] [llength $lockups] [llength $domains]]
 }
+set lockup_total 0
+set gated 0
+foreach summary $summaries {
+  incr lockup_total [llength [lindex $summary 5]]
+}
+foreach domain [dict keys $all_domains] {
+  if { [string first / $domain] >= 0 } {
+    incr gated
+  }
+}
+puts "scan: [dict size $all_domains] clock groups on the chains, $gated of them clock-gate branches; $crossings crossings of a clock or branch, $lockup_total lockup latches"
 puts "scan: lengths $shortest to $longest, [expr {[llength $off_chain] == 0 ? "every flip-flop on a chain" : "[llength $off_chain] flip-flops off the chains"}], $spares_off unused spare flip-flops off them"
 if { $faults > 0 } {
   puts "scan: $faults faults"
