@@ -55,8 +55,11 @@ if {$sdc ne ""} {
 # hold multiplexer: in release 1.2, 1,827 such flip-flops without a gate were
 # clocked on every edge and took 2.15 mW of the 15.07 mW in cells at the 1.0 GHz
 # workload. The gates' test enables are tied low here and joined to scan_en
-# when the layout inserts scan.
-set_clock_gating -cells ICGx1_ASAP7_75t_R
+# when the layout inserts scan. Each gate is a clock-gate branch, and every
+# branch that a scan chain leaves costs a lockup latch, so an enable of up to
+# 8 bits gets one gate rather than two of 4 (127 inferred gates for the same
+# 903 bits, where release 1.3 had 212).
+set_clock_gating -cells ICGx1_ASAP7_75t_R -max_bits 8
 
 # high effort: at medium the 1.0 GHz grade's estimate missed the clock by 245 ps, at high by 25 ps
 set effort high
