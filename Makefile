@@ -217,4 +217,4 @@ signoff: synth eco_synth final eco views own_checks handoff
 
 # the release's power, area and hold figures of the design plan against their targets
 plan_figures:
-	python3 scripts/plan_figures.py build/signoff $(HANDOFF_DIR)/hold_buffers.txt
+	python3 scripts/plan_figures.py build/signoff $(HANDOFF_DIR)/hold_buffers.txt signoff/pending

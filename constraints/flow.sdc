@@ -37,4 +37,10 @@ set_false_path -hold -from [get_ports {scan_mode scan_en}]
 
 if { [info exists ::clock_tree_built] && $::clock_tree_built } {
   source $here/test_crossings.sdc
+  # The scan inputs run the longest wires from a pin to a flip-flop, and their
+  # hold, repaired on estimated wires, came out over 10 ps lower once routed
+  # (R16: scan_in[1] at +10.3 ps at FF in sign-off, below the plan's +13.7 ps,
+  # with every other endpoint at +16.5 ps or more). The flow alone repairs
+  # them with 10 ps more; sign-off keeps the minimum delay of 0.
+  set_input_delay {*}[at_mean_arrival core_clk] -min -10 [get_ports {scan_in[*]}]
 }

@@ -238,3 +238,21 @@ design plan).
      - serious
      - The area target is taken from the area breakdown by group. The recovery takes area from the clock network, the lockup latches and the setup repair's buffers as well as from the hold buffers.
      - ``make power_breakdown`` (area by group) in R13, R14 and R15
+
+Release 1.3.1 restores the specification's lockup rule on the landscape
+layout. The case below was raised against release 1.3.
+
+.. list-table:: Review for release 1.3.1
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RL-1
+     - The specification places a lockup latch wherever a chain crosses a clock domain or a clock-gate branch. Release 1.3 changed the design plan's Test section to crossings of clock domains only and kept 2 lockup latches, against about 318 branch crossings (run R14, measure R14-5). Every chain step from one gated branch to another then ran without a latch, and its shift hold rested on the tree's balance between branches alone.
+     - serious
+     - The stitch places a latch on the launching clock at every change of clock root or clock-gate branch, free-running to gated and back included, and keeps each branch's flip-flops together (250 branch and clock crossings, 250 latches, on the R16 base). The chain trace fails on any such crossing without a latch. The plan's Test section, the test document and the README's target row give the specification's words again.
+     - ``make scan_chains`` on the final layouts of R16 and R17 (every crossing latched); ``make scan_lockup_test`` in ``make signoff``, which takes a copy of the final DEF with one latch between two branches of ``core_clk`` bypassed and requires the trace to fail on that crossing alone (it does; the release 1.3 trace passed the same copy); the ``shift`` mode of both sign-off runs, which times the paths through the latches at SS and FF

@@ -624,7 +624,7 @@ R14's.
    * - lockup latches only where a chain changes clock, not between clock-gate branches of one clock
      - scan paths between branches timed and repaired as any other
      - 318 latches, 64 um2
-     - adopted with the next fix
+     - adopted with the next fix in release 1.3, against the specification, and withdrawn in release 1.3.1 (review item RL-1): the latches stand at every branch crossing again
    * - SRAM clock buffers hung one tree level higher
      - setup on the macro inputs, whose worst path had 63 ps
      - the SRAMs' 40 ps lag, and most of the macro-pin hold buffers
@@ -641,6 +641,14 @@ R14's.
      - hold on every path that they launch, within 5% of the period
      - the input buffers, 295 in R14
      - not needed: the targets are met without it, and the skid registers feed 128-bit selects into both pipelines, whose hold would carry the offset
+   * - release 1.3.1: one inferred gate for each enable of up to 8 bits (synthesis ``-max_bits 8``), so that fewer branches need latches
+     - a gate of 8 flip-flops and a latch needs ``ICGx2`` or a tree buffer
+     - 85 gates and 85 latches, about 41 um2
+     - adopted: 127 inferred gates, 250 latches; see the release 1.3.1 figures below
+   * - release 1.3.1: ``ICGx2_ASAP7_75t_R`` freed for the tree builder
+     - 0.015 um2 a gate over ``ICGx1``
+     - the two tree buffers that a 4-bit gate with its latch got under it (1,365 clock buffers against release 1.3's 816)
+     - adopted: 1,025 clock buffers with 212 gates (R16-D), and with the 127 gates above, 1,984 hold buffers and 8,793.8 um2 (R16-E)
    * - RVT in place of LVT on paths with slack at both grades
      - setup at SS
      - leakage, which is 0.02 mW at the typical corner

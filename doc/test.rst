@@ -119,7 +119,7 @@ Set ``scan_mode`` and ``scan_en`` to 1 and run the three clocks together at
 before the next one. A bit applied after rising edge ``k`` appears at
 ``scan_out`` after edge ``k + S``, where ``S`` is the chain's shift count in
 the table below, true or complemented as its ``scan_out`` column gives. A
-full load or unload takes 794 cycles, 7.94 us at 100 MHz, set by the longest
+full load or unload takes 798 cycles, 7.98 us at 100 MHz, set by the longest
 shift count.
 
 To capture, set ``scan_en`` to 0, give one pulse on one of the three clocks
@@ -157,107 +157,111 @@ Chains
      - 794
      - 794
      - true
-     - 1
+     - 23
      - ``core_clk`` (686 flip-flops), ``ring_clk`` (108)
    * - 1
      - 794
      - 794
      - true
-     - 0
+     - 22
      - ``core_clk``
    * - 2
-     - 793
-     - 793
-     - inverted
-     - 0
+     - 790
+     - 790
+     - true
+     - 30
      - ``core_clk``
    * - 3
-     - 794
-     - 794
-     - true
-     - 0
+     - 797
+     - 797
+     - inverted
+     - 8
      - ``core_clk``
    * - 4
      - 794
      - 794
      - true
-     - 0
+     - 13
      - ``core_clk``
    * - 5
      - 793
      - 793
      - inverted
-     - 0
+     - 13
      - ``core_clk``
    * - 6
      - 794
      - 794
      - true
-     - 0
+     - 1
      - ``core_clk``
    * - 7
      - 793
      - 793
      - inverted
-     - 0
+     - 3
      - ``core_clk``
    * - 8
      - 794
      - 794
      - true
-     - 0
+     - 13
      - ``core_clk``
    * - 9
      - 794
      - 794
      - true
-     - 0
+     - 12
      - ``core_clk``
    * - 10
-     - 793
-     - 793
+     - 789
+     - 789
      - inverted
-     - 0
+     - 78
      - ``core_clk``
    * - 11
-     - 794
-     - 794
+     - 798
+     - 798
      - true
-     - 0
+     - 6
      - ``core_clk``
    * - 12
      - 794
      - 794
      - true
-     - 0
+     - 6
      - ``core_clk``
    * - 13
      - 793
      - 793
      - inverted
-     - 0
+     - 7
      - ``core_clk``
    * - 14
      - 794
      - 794
      - true
-     - 0
+     - 2
      - ``core_clk``
    * - 15
      - 793
      - 792
      - inverted
-     - 1
+     - 13
      - ``tck`` (50 flip-flops, the TAP segment first), ``core_clk`` (743)
 
 The chains hold 12,698 flip-flops: 12,686 scan flip-flops and the 12 of the
-TAP segment. Their lengths differ by one flip-flop, inside the 2% that the
-specification allows. Of the two lockup latches, none sit where a chain
-passes from one clock-gate branch to another on the same clock, one between
-``core_clk`` and ``ring_clk`` on chain 0, and one between the gated ``tck``
+TAP segment. Their lengths differ by 9 flip-flops, inside the 2% that the
+specification allows: each cut between chains moves by up to 5 flip-flops
+onto a boundary between clock groups where one lies that near, since a
+chain's end and the next chain's start need no latch. The chains pass 253
+clock groups (the three free-running clocks and 250 clock-gate branches) and
+cross from one to another 250 times, each time through a lockup latch. Of
+the 250 lockup latches, 248 sit where a chain passes from one clock-gate branch to another on the same clock, the free-running clock counted as a branch, one between the gated
+``core_clk`` branch of the status sequencer's output register and ``ring_clk`` on chain 0, and one between the gated ``tck``
 branch of the TAP's data register and ``core_clk`` on chain 15. The flow's
-repair has resized the first to ``DLLx2``. No chain ends on the first stage
-of a synchronizer.
+repair has resized 13 of them to ``DLLx2``; the others are ``DLLx1``. No
+chain ends on the first stage of a synchronizer.
 
 TAP segment
 -----------
@@ -330,11 +334,11 @@ Results
 -------
 
 The figures above come from ``make scan_chains``, ``make scan_sim`` and
-``make capture_sim`` on the final layout of run R15
-(RTL commit bbdd330, 12,698 flip-flops, 2 lockup latches), release 1.3:
-the metal revision 2 ECO on the base of R14. The chains keep the lengths of
-R08 to R13; the 106 lockup latches between clock-gate branches of release 1.2
-are gone. The 154 spare flip-flops are on no chain (see the design plan). The damaged copies below were made from the layout of run R04.
+``make capture_sim`` on the final layout of run R17
+(RTL commit bbdd330, 12,698 flip-flops, 250 lockup latches), release 1.3.1:
+the metal revision 2 ECO on the base of R16. Release 1.3 (R15) had 2 lockup
+latches, one at each change of clock, and none at its branch crossings,
+against the specification; release 1.2 had 108 for its 106 gates. The 154 spare flip-flops are on no chain (see the design plan). The damaged copies below were made from the layout of run R04.
 
 .. list-table::
    :header-rows: 1
@@ -344,17 +348,17 @@ are gone. The 154 spare flip-flops are on no chain (see the design plan). The da
    * - chains traced
      - 16 of 16, every flip-flop on a chain
    * - lengths
-     - 793 to 794
+     - 789 to 798
    * - shift count
      - as the length, and 792 on chain 15
    * - ``scan_out`` polarity
-     - inverted on chains 2, 5, 7, 10, 13 and 15, true on the others
+     - inverted on chains 3, 5, 7, 10, 13 and 15, true on the others
    * - crossings without a lockup latch
      - none
    * - chain ending on a synchronizer first stage
      - none
    * - shift simulation
-     - pass, 858 bits on each chain, no mismatch
+     - pass, 862 bits on each chain, no mismatch
    * - capture simulation
      - pass, 12,698 flip-flops compared in each of three captures, none masked, no mismatch
 
@@ -387,13 +391,13 @@ unknown is counted as masked. The check fails on any mismatch, on a capture
 that compares nothing, on a missing file or a line it can't read, and on a
 simulation that stops early.
 
-On the final layout of R15, with seed 1:
+On the final layout of R17, with seed 1:
 
 .. code-block:: text
 
-   capture 0 (core_clk): 12698 compared (12540 on the pulsed clock, 1681 changed by the pulse), 0 masked, 0 mismatches
+   capture 0 (core_clk): 12698 compared (12540 on the pulsed clock, 1861 changed by the pulse), 0 masked, 0 mismatches
    capture 1 (ring_clk): 12698 compared (108 on the pulsed clock, 30 changed by the pulse), 0 masked, 0 mismatches
-   capture 2 (tck): 12698 compared (50 on the pulsed clock, 5 changed by the pulse), 0 masked, 0 mismatches
+   capture 2 (tck): 12698 compared (50 on the pulsed clock, 6 changed by the pulse), 0 masked, 0 mismatches
    capture PASS
 
 A copy of release 1.2's final netlist with the ``D`` inputs of two

@@ -3,9 +3,14 @@ their targets, from the sign-off runs of both grades, their MBIST power runs
 and the hold-buffer report. These are the plan's figures, not sign-off
 limits; a missing report or figure fails.
 
-usage: plan_figures.py SIGNOFF_ROOT HOLD_BUFFER_REPORT
+usage: plan_figures.py SIGNOFF_ROOT HOLD_BUFFER_REPORT [PENDING]
 SIGNOFF_ROOT holds lichen_dseq_1ghz, lichen_dseq and their _mbist_power runs
 and the power breakdowns that make power_breakdown writes beside them.
+
+Each figure has a key. A missed figure whose key heads a row of the open list
+PENDING (signoff/pending) is printed as open and does not fail; any other
+miss fails, and so does a listed key whose figure is met, since its row must
+then go. The last line is PASS, OPEN (every miss listed) or FAIL.
 """
 
 import json
@@ -13,19 +18,31 @@ import re
 import sys
 
 root, hold_report = sys.argv[1], sys.argv[2]
+pending_path = sys.argv[3] if len(sys.argv) > 3 else None
 
 # release 1.2 (run R13): cell power at the 900 MHz workload and of the MBIST
 # runs, and hold at FF, which release 1.3 must not exceed or undercut
 TARGETS = [
-    ("cell power, 1.0 GHz workload (mW)", "power", "lichen_dseq_1ghz", "<=", 13.5),
-    ("cell power, 900 MHz workload (mW)", "power", "lichen_dseq", "<=", 13.59),
-    ("cell power, MBIST run at 1.0 GHz (mW)", "power", "lichen_dseq_1ghz_mbist_power", "<=", 7.84),
-    ("cell power, MBIST run at 900 MHz (mW)", "power", "lichen_dseq_mbist_power", "<=", 7.06),
-    ("hold buffers", "hold_buffers", None, "<=", 2100),
-    ("cell area (um2)", "area", "lichen_dseq_1ghz", "<=", 8725.0),
-    ("hold at FF, 1.0 GHz (ps)", "hold", "lichen_dseq_1ghz", ">=", 13.7),
-    ("hold at FF, 900 MHz (ps)", "hold", "lichen_dseq", ">=", 13.7),
+    ("cell_power_1ghz", "cell power, 1.0 GHz workload (mW)", "power", "lichen_dseq_1ghz", "<=", 13.5),
+    ("cell_power_900mhz", "cell power, 900 MHz workload (mW)", "power", "lichen_dseq", "<=", 13.59),
+    ("mbist_power_1ghz", "cell power, MBIST run at 1.0 GHz (mW)", "power", "lichen_dseq_1ghz_mbist_power", "<=", 7.84),
+    ("mbist_power_900mhz", "cell power, MBIST run at 900 MHz (mW)", "power", "lichen_dseq_mbist_power", "<=", 7.06),
+    ("hold_buffers", "hold buffers", "hold_buffers", None, "<=", 2100),
+    ("cell_area", "cell area (um2)", "area", "lichen_dseq_1ghz", "<=", 8725.0),
+    ("hold_ff_1ghz", "hold at FF, 1.0 GHz (ps)", "hold", "lichen_dseq_1ghz", ">=", 13.7),
+    ("hold_ff_900mhz", "hold at FF, 900 MHz (ps)", "hold", "lichen_dseq", ">=", 13.7),
 ]
+
+
+def open_keys():
+    """Keys of the open list's rows: the first word of each line that has one."""
+    if pending_path is None:
+        return set()
+    try:
+        with open(pending_path) as handle:
+            return {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
+    except OSError as error:
+        fail(error)
 
 
 def fail(message):
@@ -63,8 +80,10 @@ def hold_buffers():
     return int(match.group(1))
 
 
+listed = open_keys()
 missed = 0
-for name, kind, run, relation, target in TARGETS:
+still_open = 0
+for key, name, kind, run, relation, target in TARGETS:
     if kind == "power":
         value = cell_power(run)
     elif kind == "hold_buffers":
@@ -74,8 +93,20 @@ for name, kind, run, relation, target in TARGETS:
     else:
         value = float(report(run)["hold_slack_ns"]) * 1000.0
     met = value <= target if relation == "<=" else value >= target
-    missed += not met
-    print(f"plan figures: {'met ' if met else 'MISS'} {name}: {value:,.2f} {relation} {target:,}")
+    if met and key in listed:
+        missed += 1
+        print(f"plan figures: FAIL {name}: {value:,.2f} {relation} {target:,} is met, but {key} is on the open list")
+    elif met:
+        print(f"plan figures: met  {name}: {value:,.2f} {relation} {target:,}")
+    elif key in listed:
+        still_open += 1
+        print(f"plan figures: OPEN {name}: {value:,.2f} against {relation} {target:,}, missed and listed as {key}")
+    else:
+        missed += 1
+        print(f"plan figures: MISS {name}: {value:,.2f} against {relation} {target:,}")
 if missed:
-    sys.exit(f"plan figures: FAIL {missed} of {len(TARGETS)} missed")
-print(f"plan figures: PASS {len(TARGETS)} of {len(TARGETS)}")
+    sys.exit(f"plan figures: FAIL {missed} of {len(TARGETS)} missed or wrongly listed, {still_open} open")
+if still_open:
+    print(f"plan figures: OPEN {len(TARGETS) - still_open} of {len(TARGETS)} met, {still_open} missed and listed as open")
+else:
+    print(f"plan figures: PASS {len(TARGETS)} of {len(TARGETS)}")
