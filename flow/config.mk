@@ -67,11 +67,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # the leaves drive about twenty flip-flops each, which BUFx4f to BUFx8 serve with
 # a third of BUFx12's internal power
 export CTS_BUF_LIST = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-# hold is repaired to 20 ps and setup to 35 ps at the 1.0 GHz grade, so that
+# hold is repaired to 19 ps and setup to 35 ps at the 1.0 GHz grade, so that
 # the routed block keeps margin at sign-off (at 10 and 25 ps, a first layout
 # of the 1.0 GHz netlist routed to +43 ps setup and +9.6 ps hold at FF; a
-# setup margin of 60 ps cost 51 um2 more of cells for 17 ps more slack)
-export HOLD_SLACK_MARGIN = 20
+# setup margin of 60 ps cost 51 um2 more of cells for 17 ps more slack).
+# Release 1.3 repaired hold to 20 ps; with the branch latches and the port
+# buffers kept, that took 2,140 hold buffers (R17-a), and 19 ps keeps sign-off's
+# hold at FF above the plan's +13.7 ps with fewer.
+export HOLD_SLACK_MARGIN = 19
 export SETUP_SLACK_MARGIN = 35
 
 # global route

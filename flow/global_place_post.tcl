@@ -34,5 +34,29 @@ foreach port [get_ports -filter "direction == input"] {
   }
 }
 
+# The timing repair after the clock tree removes buffers where that gains
+# slack, port buffers too: release 1.3.1's first layout lost those of
+# core_rst_n, ring_rst_n and scan_in[15], and sign-off's electrical check
+# failed on the ports meeting logic. Every buffer that a port's net drives,
+# or that drives a port, is kept from here on.
+set kept 0
+foreach port [get_ports *] {
+  if { [get_full_name $port] in {core_clk ring_clk tck} } {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $port]
+  if { $net eq "" } {
+    continue
+  }
+  foreach pin [get_pins -quiet -of_objects $net] {
+    set cell [get_cells -of_objects $pin]
+    if { [string match BUF* [get_property $cell ref_name]] } {
+      set_dont_touch $cell
+      incr kept
+    }
+  }
+}
+utl::info FLW 934 "$kept port buffers kept from repair"
+
 # spare cells go in after the chains are stitched, so that they stay off them
 source [file join [file dirname [info script]] spare_cells.tcl]

@@ -144,6 +144,8 @@ def group_of(name, cell):
         return "clock network"
     if cell.startswith("ICG"):
         return "clock gates"
+    if name.startswith("scan_lockup_") and re.match(r"(DLL|DHL)", cell):
+        return "lockup latches"
     if re.match(r"(SDF|DFF|DLL|DHL)", cell):
         return "registers"
     if re.match(r"hold\d+$", name):
@@ -170,7 +172,7 @@ for name, cell, values in rows:
         fail(f"no area for {cell}")
     cell_area = area.get(cell, 0.0) if group != "macros" else 0.0
     unit = unit_of(name)
-    if group in ("clock network", "hold buffers", "repair and port buffers", "spare cells"):
+    if group in ("clock network", "lockup latches", "hold buffers", "repair and port buffers", "spare cells"):
         unit = f"({group})"
     for table, key in ((groups, group), (units, unit)):
         entry = table[key]
@@ -195,7 +197,7 @@ def print_table(title, table, order=None):
 
 
 print(f"power breakdown: {folder}, mW at the run's activity; area in um2 from the typical Liberty")
-order = ["clock network", "registers", "clock gates", "combinational logic", "hold buffers",
+order = ["clock network", "registers", "lockup latches", "clock gates", "combinational logic", "hold buffers",
          "repair and port buffers", "spare cells", "macros"]
 totals = print_table("group", groups, order)
 loads = {}
