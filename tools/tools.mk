@@ -184,7 +184,7 @@ LAYOUT_ROUTE_TCL = flow/route_pre.tcl flow/route_post.tcl
 LAYOUT_FINAL_TCL = flow/final_pre.tcl
 
 .PHONY: layout_netlist floorplan place cts grt route final floorplan_ir ir_rails floorplan_check placed_check \
-	layout_picture layout_report
+	layout_picture layout_report latch_paths
 
 # the netlist and constraints read into the database; synthesis is run by its own target, never from here
 # the core period that the layout closes, kept beside the databases so that a
@@ -285,6 +285,21 @@ layout_report:
 			$(LAYPNR) -threads 8 -exit flow/$$script.tcl > $$log 2>&1 || { tail -3 $$log; exit 1; }; \
 			grep '^report: \|^clock: ' $$log; \
 		done; \
+	done
+
+# every path into and out of the lockup latches of the final layout, in the
+# shift mode at each corner, with that corner alone loaded
+LATCH_SDC ?= constraints/shift.sdc
+
+latch_paths:
+	for corner in $(REPORT_CORNERS); do \
+		libs="$(SLOW_CELL_LIBS) $(MACRO_LIBS)"; [ $$corner = fast ] && libs="$(FAST_CELL_LIBS) $(MACRO_LIBS)"; \
+		REPORT_DB=$(ECO_RESULTS)/6_final.odb REPORT_STAGE=eco REPORT_CORNER=$$corner REPORT_SDC=$(abspath $(LATCH_SDC)) \
+		LIB_FILES="$$libs" REPORT_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+		REPORT_RCX=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+		$(LAYPNR) -threads 4 -exit scripts/latch_paths.tcl > $(LAYOUT_DIR)/latch_paths_$$corner.log 2>&1 \
+			|| { tail -3 $(LAYOUT_DIR)/latch_paths_$$corner.log; exit 1; }; \
+		grep '^latch' $(LAYOUT_DIR)/latch_paths_$$corner.log; \
 	done
 
 # ---- metal-only ECO on the routed base ----
