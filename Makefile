@@ -95,8 +95,8 @@ vt_share:
 # the project's own checks: clock insertion and skew at both corners of the
 # base and of the ECO, the spare cells of both and their reach, the ECO
 # stage's refusal and its stale-name test, the scan chains with shift and
-# capture, the test document, the chain trace's failure on a bypassed lockup, Vt share and utilization of the ECO, and the
-# hold buffers
+# capture, the test document, the chain trace's failure on a bypassed lockup, Vt share and utilization of the ECO, the
+# hold buffers, and the timing of every path through a lockup latch in shift
 own_checks: eco
 	$(MAKE) layout_report REPORT_STAGE=final
 	$(MAKE) layout_report REPORT_STAGE=eco
@@ -110,6 +110,7 @@ own_checks: eco
 	$(MAKE) scan_lockup_test
 	$(MAKE) vt_share
 	$(MAKE) hold_buffers
+	$(MAKE) latch_paths
 
 # spare cells from placement to the base's final layout, and to the ECO's
 SPARE_LEF = $(LAYOUT_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef
