@@ -5,8 +5,8 @@ Lichen-DSEQ is handed to chip integration as a hard block of 184.302 x
 122.850 um, routed on M1 to M7, with its supplies on M8 and M9 straps that
 take bumps directly. ``make handoff`` writes every view into
 ``build/handoff`` from the final layout, and ``make signoff`` builds them as
-part of its run. The views are those of release 1.3, the metal revision 2
-ECO on the base of R14, and the figures below come from its run R15. One
+part of its run. The views are those of release 1.3.1, the metal revision 2
+ECO on the base of R16, and the figures below come from its run R17. One
 layout serves both speed grades, 900 MHz and 1.0 GHz; only the constraints,
 the timing views and power differ between them (see the interface
 specification, section Speed grades).
@@ -116,40 +116,44 @@ of the views, so a view can be tighter than the block, never looser.
      - Skew at FF
      - Run
    * - ``core_clk``
-     - 309.6 ps
-     - 58.3 ps
-     - 182.9 ps
-     - 33.6 ps
-     - R15
+     - 295.9 ps
+     - 49.1 ps
+     - 174.9 ps
+     - 31.5 ps
+     - R17
    * - ``ring_clk``
-     - 133.9 ps
-     - 4.7 ps
-     - 73.8 ps
-     - 6.4 ps
-     - R15
+     - 131.6 ps
+     - 7.9 ps
+     - 72.7 ps
+     - 6.2 ps
+     - R17
    * - ``tck``
-     - 136.5 ps
+     - 99.0 ps
+     - 5.5 ps
+     - 53.4 ps
      - 2.1 ps
-     - 78.6 ps
-     - 5.0 ps
-     - R15
+     - R17
 
 Insertion is the latest arrival at a flip-flop or macro clock pin, measured
 from the clock port on the extracted final layout, and skew is the spread of
-arrivals over those pins. The lockup latches are left out. The
+arrivals over those pins. The 250 lockup latches are left out of both; their
+clock arrivals lie inside the flip-flops' range on each clock (``core_clk``
+at FF: 139.2 to 165.6 ps, against 143.3 to 170.9 ps). The
 specification holds insertion to 350 ps and skew to 80 ps, to match the
 neighbouring blocks.
 
-The smallest margin inside the block is hold at FF, +17.3 ps (R15) in
-``mbist`` and +17.5 ps in the other modes, the worst over every mode with 5%
-OCV and the 8 ps hold uncertainty, the same at both grades. Timed flat across
-a hierarchy, hold inside a block can read 4 to 6 ps worse than the block
-timed alone. A flat top must therefore leave 6 ps of the margin for that,
-and can spend at most 11.3 ps (R15) on its own uncertainty and derates on the
-block's paths; release 1.2 left 7.7 ps. Setup has +62.3 ps at 1.0 GHz and
-+173.3 ps at 900 MHz (R15). In the ``capture`` and ``shift`` views, hold is
-not checked between two clocks into the scan flip-flops' D pins, since
-capture pulses one clock at a time.
+The smallest margin inside the block is hold at FF, +13.9 ps (R17) in
+``func``, ``tap`` and ``capture``, +14.7 ps in ``mbist`` and +15.0 ps in
+``shift``, the worst over every mode with 5% OCV and the 8 ps hold
+uncertainty, the same at both grades, on the ``hdr_data[83]`` input at its
+minimum delay of 0. Timed flat across a hierarchy, hold inside a block can
+read 4 to 6 ps worse than the block timed alone. A flat top must therefore
+leave 6 ps of the margin for that, and can spend at most 7.9 ps (R17) on its
+own uncertainty and derates on the block's paths; release 1.2 left 7.7 ps and
+release 1.3 11.3 ps. Setup has +60.1 ps at 1.0 GHz and +171.1 ps at 900 MHz
+(R17). In the ``capture`` and ``shift`` views, hold is not checked between
+two clocks into the scan flip-flops' D pins, since capture pulses one clock
+at a time. The 250 lockup latches of the chains are timed in ``shift``.
 
 Power
 -----
@@ -163,37 +167,36 @@ Power
      - Static drop, worst rail, at 1.25 times the load
      - Run
    * - 1.0 GHz, sustained workload
-     - 43.1 mW, of which macros 30.1 mW
-     - 1.61% (11.3 mV on VDD)
-     - 2.60% (18.2 mV on VDD)
-     - R15
+     - 43.2 mW, of which macros 30.1 mW
+     - 1.54% (10.8 mV on VDD)
+     - 2.02% (14.1 mV on VDD)
+     - R17
    * - 1.0 GHz, all-macro MBIST
-     - 36.0 mW, of which macros 30.1 mW
-     - 1.55% (10.9 mV on VDD)
-     - 2.53% (17.7 mV on VDD)
-     - R15
+     - 35.9 mW, of which macros 30.1 mW
+     - 1.50% (10.5 mV on VDD)
+     - 1.98% (13.9 mV on VDD)
+     - R17
    * - 900 MHz, sustained workload
-     - 38.7 mW, of which macros 27.0 mW
-     - 1.45% (10.1 mV on VDD)
-     - 2.34% (16.4 mV on VDD)
-     - R15
+     - 38.8 mW, of which macros 27.0 mW
+     - 1.39% (9.7 mV on VDD)
+     - 1.82% (12.7 mV on VDD)
+     - R17
    * - 900 MHz, all-macro MBIST
-     - 32.3 mW, of which macros 27.0 mW
-     - 1.39% (9.8 mV on VDD)
-     - 2.27% (15.9 mV on VDD)
-     - R15
+     - 32.2 mW, of which macros 27.0 mW
+     - 1.35% (9.4 mV on VDD)
+     - 1.78% (12.5 mV on VDD)
+     - R17
 
 The drop is taken from bump pads on a 50 um checkerboard that starts at
 (25, 25) um, VDD where the column and row indices add up to an even number.
 Drops add between levels. The specification allows 3% per rail at 1.25
-times the heavier load, and the block takes 2.60% of it at 1.0 GHz and 2.34%
-at 900 MHz (R15), so the bumps and the package must take no more than the
-remaining 0.40% at 1.0 GHz, or 0.66% at 900 MHz, at 1.25 times the load.
-Release 1.2 took 2.11% and 1.90% with more power: the block's worst VDD point
-now lies on M1 under two clock buffers side by side at (83.5, 30.0) um, the
-tree's top-level ``clkbuf_1_0__f_core_clk`` and the SRAM clock buffer of
-``u_bm0_hi``, where release 1.2's was beside the SRAM clock buffer of
-``u_bm1_hi``. The
+times the heavier load, and the block takes 2.02% of it at 1.0 GHz and 1.82%
+at 900 MHz (R17), so the bumps and the package must take no more than the
+remaining 0.98% at 1.0 GHz, or 1.18% at 900 MHz, at 1.25 times the load.
+Release 1.3 took 2.60% and 2.34%, at a hotspot under the tree's top-level
+buffer and an SRAM clock buffer side by side; release 1.3.1's tree is built
+anew, VDD fell to within 0.02 points of VSS, and the place of the worst
+point was not read this time (the IR report gives each rail's drop). The
 macro loads are the locked ones of each grade (3 and 2 mW at 900 MHz, 3.34
 and 2.23 mW at 1.0 GHz, for each 128x64 or 256x64 and each 64x64 macro), so
 power and drop are estimates.
@@ -206,8 +209,8 @@ after tapeout. The design plan gives their mix and grid. A group's cells are
 named ``spare_G_CELL_N``, where ``G`` is the grid column and row
 (``spare_4_2``) or ``extra_N`` for a group that fills a gap, and their tie net
 is ``spare_G_tie``. ``spare_cells.txt`` lists every group's place and the
-cells that no ECO has used yet. Release 1.3 uses four of them for metal
-revision 2: an inverter, a NOR2 and an AO22 of group ``spare_2_3`` beside
+cells that no ECO has used yet. Release 1.3.1 uses four of them for metal
+revision 2: an inverter, a NOR2 and an AO22 of group ``spare_2_6`` beside
 the TAP, and a NOR2 of ``spare_1_6`` beside the session registers. A whole group lies within 14.4 um of every row point, in the
 channels between macro pairs and the corridors along the core edges too
 (``make spare_reach``).

@@ -654,9 +654,12 @@ R14's.
      - leakage, which is 0.02 mW at the typical corner
      - not pursued: no gain on the figures of this release
 
-The hold repair margin stays at 20 ps: the base's hold at FF reads about 3.4
-ps below the flow's margin at sign-off (R14-1: +16.6 ps), and review item PR-1
-asks for at least +13.7 ps.
+The hold repair margin stayed at 20 ps in release 1.3: the base's hold at FF
+reads about 3.4 ps below the flow's margin at sign-off (R14-1: +16.6 ps), and
+review item PR-1 asks for at least +13.7 ps. Release 1.3.1 repairs to 19 ps:
+with the branch latches and the port buffers kept, 20 ps took 2,140 hold
+buffers and 19 ps 1,803 (R16), and sign-off read +13.9 ps at FF (R17), 5.1
+ps below the margin, on an input port path.
 
 Test
 ----

@@ -365,7 +365,14 @@ against the specification; release 1.2 had 108 for its 106 gates. The 154 spare 
 Each check was also run on a damaged copy of that layout. A DEF with the scan
 input of one flip-flop of chain 7 cut off failed with chain 7 broken after
 403 elements. A DEF with the lockup latch between ``tck`` and ``core_clk`` on
-chain 15 bypassed failed with a crossing without a lockup latch. A DEF whose
+chain 15 bypassed failed with a crossing without a lockup latch. ``make
+scan_lockup_test``, part of ``make signoff``, takes the final DEF, bypasses
+the first latch of the chain description that joins two branches of one
+clock, and requires the trace to fail on that crossing and nothing else; on
+R17 it bypassed ``scan_lockup_0_227`` between ``g_window[0]`` and
+``g_window[8]`` of ``u_status_seq`` on chain 0, and the trace failed there
+alone. Release 1.3's trace, which asked for a latch only at a change of
+clock, passed the same copy. A DEF whose
 ``scan_out[15]`` was moved to the first stage of the TAP's done synchronizer
 failed on the chain end. A netlist with the scan inputs of two neighbouring
 flip-flops of chain 5 swapped failed the shift simulation on chain 5, with

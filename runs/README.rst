@@ -171,3 +171,30 @@ table give the paths, the diagnosis and the fix.
      - 0
      - 0 (deck, 50 of 247 windows)
      - 8,719 um2
+   * - R16-C to R16-I, trials for release 1.3.1
+     - bbdd330
+     - trial layouts of the base with lockup latches at every branch crossing, each judged at the flow's final report, the hold-buffer report and the cell area (``runs/r16_base.rst``); R16-C rebuilt release 1.3's base on a new machine, equal to R14
+     - +47.0 to +57.3 ps
+     - 0
+     - +10.0 to +19.4 ps (flow)
+     - 0
+     - 0 (router)
+     - 8,719 to 8,849 um2
+   * - R16, base of release 1.3.1
+     - bbdd330
+     - the base with 250 lockup latches at the 250 crossings of clocks and clock-gate branches, one gate per enable of up to 8 bits, ``ICGx2`` free, port buffers kept, hold repaired to 19 ps, from a fresh clone of 8537c4a; the flow's final report at 1.0 GHz (no sign-off run of its own)
+     - +53.5 ps
+     - 0
+     - +16.3 ps
+     - 0
+     - 0 (router)
+     - 8,804 um2
+   * - R17, release 1.3.1
+     - bbdd330 and ``eco/revision2.patch``
+     - metal-only ECO on R16 (4 spare cells, 13 nets), full sign-off of the 1.0 GHz and the 900 MHz grade in the same run, SIGNOFF PASS both; release bars SIGNOFF PASS for both; cell area open (``cell_area``)
+     - +60.1 ps at 1.0 GHz, +171.1 ps at 900 MHz
+     - 0
+     - +13.9 ps
+     - 0
+     - 0 (deck, 203 of 247 windows over fifteen samples)
+     - 8,804 um2

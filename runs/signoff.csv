@@ -6,20 +6,20 @@ lichen_dseq,bench_mbist_from_ns,1777
 lichen_dseq,bench_mbist_to_ns,4590
 lichen_dseq,bench_workload_from_ns,898
 lichen_dseq,bench_workload_to_ns,11608
-lichen_dseq,cell_area_um2,8719.12
+lichen_dseq,cell_area_um2,8803.62
 lichen_dseq,core_area_um2,21077.2
 lichen_dseq,die_area_um2,22641.5
 lichen_dseq,die_aspect,1.50022
 lichen_dseq,excepted_endpoints,4290
 lichen_dseq,exceptions,23
-lichen_dseq,hold_slack_ns,0.017258
+lichen_dseq,hold_slack_ns,0.013901
 lichen_dseq,max_delays_ns,11.111
 lichen_dseq,period_ns,1.111
-lichen_dseq,power_mw,38.7379
-lichen_dseq,setup_slack_ns,0.173297
-lichen_dseq,synth_cells,43986
-lichen_dseq,timed_endpoints,132165
-lichen_dseq,wire_length_um,414493
+lichen_dseq,power_mw,38.8272
+lichen_dseq,setup_slack_ns,0.171082
+lichen_dseq,synth_cells,44573
+lichen_dseq,timed_endpoints,132970
+lichen_dseq,wire_length_um,411813
 lichen_dseq_1ghz,bench_desc_rate_pct,100
 lichen_dseq_1ghz,bench_event_rate_pct,100
 lichen_dseq_1ghz,bench_hdr_latency_cycles,8
@@ -27,17 +27,17 @@ lichen_dseq_1ghz,bench_mbist_from_ns,1696
 lichen_dseq_1ghz,bench_mbist_to_ns,4228
 lichen_dseq_1ghz,bench_workload_from_ns,854
 lichen_dseq_1ghz,bench_workload_to_ns,10593
-lichen_dseq_1ghz,cell_area_um2,8719.12
+lichen_dseq_1ghz,cell_area_um2,8803.62
 lichen_dseq_1ghz,core_area_um2,21077.2
 lichen_dseq_1ghz,die_area_um2,22641.5
 lichen_dseq_1ghz,die_aspect,1.50022
 lichen_dseq_1ghz,excepted_endpoints,4290
 lichen_dseq_1ghz,exceptions,23
-lichen_dseq_1ghz,hold_slack_ns,0.017258
+lichen_dseq_1ghz,hold_slack_ns,0.013901
 lichen_dseq_1ghz,max_delays_ns,11
 lichen_dseq_1ghz,period_ns,1
-lichen_dseq_1ghz,power_mw,43.09
-lichen_dseq_1ghz,setup_slack_ns,0.062297
-lichen_dseq_1ghz,synth_cells,43986
-lichen_dseq_1ghz,timed_endpoints,132165
-lichen_dseq_1ghz,wire_length_um,414493
+lichen_dseq_1ghz,power_mw,43.1877
+lichen_dseq_1ghz,setup_slack_ns,0.060082
+lichen_dseq_1ghz,synth_cells,44573
+lichen_dseq_1ghz,timed_endpoints,132970
+lichen_dseq_1ghz,wire_length_um,411813
