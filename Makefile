@@ -9,16 +9,23 @@ export CORE_PERIOD_PS
 
 # The speed grade that a sign-off, power, IR or four-state target measures:
 # lichen_dseq_1ghz (1.0 GHz) or lichen_dseq (900 MHz, the specification's
-# limits). Both sign off the one ECO layout of release 1.2.
+# limits), which sign off the one ECO layout of release 1.2, or
+# lichen_dseq_portrait_1ghz and lichen_dseq_portrait, which sign off the
+# portrait derivative.
 GRADES = lichen_dseq_1ghz lichen_dseq
 GRADE ?= lichen_dseq_1ghz
 GRADE_CONFIG = signoff/$(GRADE).toml
 GRADE_LIMITS = signoff/$(GRADE).limits.toml
-GRADE_PERIOD_NS = $(if $(filter lichen_dseq_1ghz,$(GRADE)),1.0,$(if $(filter lichen_dseq,$(GRADE)),1.111,$(error unknown GRADE $(GRADE))))
+GRADE_PERIOD_NS = $(if $(filter lichen_dseq_1ghz lichen_dseq_portrait_1ghz,$(GRADE)),1.0,$(if $(filter lichen_dseq lichen_dseq_portrait,$(GRADE)),1.111,$(error unknown GRADE $(GRADE))))
 SIGNOFF_DIR = build/signoff/$(GRADE)
 MBIST_POWER_DIR = build/signoff/$(GRADE)_mbist_power
 IR_RAILS_DIR = build/ir_rails/$(GRADE)
 XPROP_DIR = build/xprop/$(GRADE)
+
+# The outline of the layout, a setting of the flow: landscape, the released
+# 3:2 layout, or portrait, the 2:3 derivative (flow/outline_settings.tcl).
+FLOW_OUTLINE ?= landscape
+export FLOW_OUTLINE
 
 include tools/tools.mk
 
@@ -56,7 +63,7 @@ build/views/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/macro_lib
 	python3 scripts/macro_liberty.py $< $@
 
 # scan chains of the final layout, and their description for hand-off
-SCAN_DEF ?= $(LAYOUT_DIR)/eco.def
+SCAN_DEF ?= $(FINAL_DEF)
 HANDOFF_DIR ?= build/handoff
 SCAN_CHAINS = $(HANDOFF_DIR)/scan_chains.txt
 
@@ -81,11 +88,14 @@ scan_lockup_test: scan_chains
 		&& echo "scan lockup test: the trace fails on the bypassed lockup latch alone"
 
 # the chain table and figures of the test document against the chains traced from the final layout
+# (a derived layout's chains against its own section, TEST_DOC_SECTION)
+TEST_DOC_SECTION ?=
+
 test_doc: scan_chains
-	python3 scripts/test_doc_check.py doc/test.rst $(SCAN_CHAINS)
+	python3 scripts/test_doc_check.py doc/test.rst $(SCAN_CHAINS) $(if $(TEST_DOC_SECTION),"$(TEST_DOC_SECTION)")
 
 # SLVT share of the cells and utilization of the final layout
-VT_DEF ?= $(LAYOUT_DIR)/eco.def
+VT_DEF ?= $(FINAL_DEF)
 
 vt_share:
 	mkdir -p $(HANDOFF_DIR)
@@ -115,18 +125,23 @@ own_checks: eco
 # spare cells from placement to the base's final layout, and to the ECO's
 SPARE_LEF = $(LAYOUT_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef
 
+# (a layout without ECO: placement to the final layout alone)
+SPARE_ECO_REPORT = $(if $(filter eco,$(FINAL_STAGE)),$(LAYOUT_DIR)/eco_report.txt)
+
 spare_check:
-	python3 scripts/spare_check.py $(SPARE_LEF) $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/final.def | tail -2
-	python3 scripts/spare_check.py $(SPARE_LEF) $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/eco.def $(LAYOUT_DIR)/eco_report.txt | tail -2
 	mkdir -p $(HANDOFF_DIR)
-	python3 scripts/spare_list.py $(LAYOUT_DIR)/eco.def $(LAYOUT_DIR)/eco_report.txt > $(HANDOFF_DIR)/spare_cells.txt
+	python3 scripts/spare_check.py $(SPARE_LEF) $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/final.def > $(HANDOFF_DIR)/spare_check.log; \
+		status=$$?; tail -2 $(HANDOFF_DIR)/spare_check.log; exit $$status
+	$(if $(SPARE_ECO_REPORT),python3 scripts/spare_check.py $(SPARE_LEF) $(LAYOUT_DIR)/placed.def $(FINAL_DEF) $(SPARE_ECO_REPORT) \
+		> $(HANDOFF_DIR)/spare_check_eco.log; status=$$?; tail -2 $(HANDOFF_DIR)/spare_check_eco.log; exit $$status)
+	python3 scripts/spare_list.py $(FINAL_DEF) $(SPARE_ECO_REPORT) > $(HANDOFF_DIR)/spare_cells.txt
 
 # how far the standard-cell rows lie from the nearest spare group, against the
 # plan's reach of about 15 um
 SPARE_REACH_UM = 15
 
 spare_reach:
-	python3 scripts/spare_reach.py $(SPARE_LEF) $(LAYOUT_DIR)/eco.def $(SPARE_REACH_UM)
+	python3 scripts/spare_reach.py $(SPARE_LEF) $(FINAL_DEF) $(SPARE_REACH_UM)
 
 # the hold buffers of the base's final layout: count, cells, the units and
 # pins they serve, and where they sit
@@ -139,8 +154,8 @@ hold_buffers:
 POWER_BREAKDOWN = build/signoff/$(GRADE)_power.txt
 
 power_breakdown:
-	python3 scripts/power_breakdown.py $(SIGNOFF_DIR) $(LAYOUT_DIR)/eco.v $(GRADE_LIMITS) > $(POWER_BREAKDOWN)
-	python3 scripts/power_breakdown.py $(MBIST_POWER_DIR) $(LAYOUT_DIR)/eco.v $(GRADE_LIMITS) > build/signoff/$(GRADE)_mbist_power.txt
+	python3 scripts/power_breakdown.py $(SIGNOFF_DIR) $(FINAL_NETLIST) $(GRADE_LIMITS) > $(POWER_BREAKDOWN)
+	python3 scripts/power_breakdown.py $(MBIST_POWER_DIR) $(FINAL_NETLIST) $(GRADE_LIMITS) > build/signoff/$(GRADE)_mbist_power.txt
 	grep -h '^cell power\|^clock gating' $(POWER_BREAKDOWN) build/signoff/$(GRADE)_mbist_power.txt
 
 # why the hold buffers of the base's final layout are there: every endpoint
@@ -176,16 +191,22 @@ mbist_power:
 		-D power_run=test=mbist -D power_from=mbist_from_ns -D power_to=mbist_to_ns
 
 # the DRC deck on further samples of the die's windows, beside the sign-off run's own
+# (the configuration, the die's grid of 10 um windows, columns by rows, the
+# sign-off run's own drc folder and the seeds' folder follow the layout)
 DRC_SEEDS = 1 2 3 4 5 6 7 8 9 10
-DRC_SEED_DIRS = $(foreach seed,$(DRC_SEEDS),build/drc/seed_$(seed))
+DRC_CONFIG ?= $(SIGNOFF_CONFIG)
+DRC_GRID ?= 19 13
+DRC_SIGNOFF_DIR ?= build/signoff/lichen_dseq/drc
+DRC_SEED_ROOT ?= build/drc
+DRC_SEED_DIRS = $(foreach seed,$(DRC_SEEDS),$(DRC_SEED_ROOT)/seed_$(seed))
 
 drc_seeds: $(DRC_SEED_DIRS)
-	$(PYTHON_EXE) scripts/drc_windows.py $(LAYOUT_RESULTS)/6_final.gds 19 13 80 \
-		build/signoff/lichen_dseq/drc $(foreach dir,$(DRC_SEED_DIRS),$(dir)/drc)
+	$(PYTHON_EXE) scripts/drc_windows.py $(LAYOUT_RESULTS)/6_final.gds $(DRC_GRID) 80 \
+		$(DRC_SIGNOFF_DIR) $(foreach dir,$(DRC_SEED_DIRS),$(dir)/drc)
 
-build/drc/seed_%:
-	mkdir -p build/drc
-	signoff run $(SIGNOFF_CONFIG) -j 4 --only drc --seed $* --out $@ > $@.log 2>&1; status=$$?; \
+$(DRC_SEED_ROOT)/seed_%:
+	mkdir -p $(DRC_SEED_ROOT)
+	signoff run $(DRC_CONFIG) -j 4 --only drc --seed $* --out $@ > $@.log 2>&1; status=$$?; \
 		tail -4 $@.log; grep -q '^PASS  drc' $@.log && [ $$status -eq 0 ] || { rm -rf $@; exit 1; }
 
 # release 1.1: the metal revision change, a patch in eco/ applied to a copy of
@@ -203,19 +224,87 @@ eco_source:
 	python3 scripts/eco_design.py design.json $(ECO_SRC) $(ECO_DIR)/design.json
 	python3 scripts/eco_design.py design.json $(ECO_SRC) $(ECO_DIR)/design_1ghz.json 1.0
 
-# every level from a clean checkout to GDS, the base and the ECO on it, the
-# hand-off views, both grades' sign-off runs of the ECO layout side by side,
-# then each grade's four-state run, MBIST power and IR; make fails on either
-# grade
-signoff: synth eco_synth final eco views own_checks handoff
+# Every level from a clean checkout to GDS: the landscape base and the ECO on
+# it, the portrait derivative, their own checks and hand-off views; the
+# sign-off runs of the four configurations, the landscape pair side by side
+# and then the portrait pair; then each grade's four-state run, MBIST power,
+# IR and power breakdown, the grades side by side; and the plan's figures of
+# both layouts. make fails on any configuration.
+SIGNOFF_PAIRS = $(SIGNOFF_1GHZ_CONFIG):$(SIGNOFF_CONFIG) \
+	signoff/lichen_dseq_portrait_1ghz.toml:signoff/lichen_dseq_portrait.toml
+
+signoff: synth eco_synth final eco views own_checks handoff portrait
 	mkdir -p build/signoff
-	signoff run $(SIGNOFF_1GHZ_CONFIG) -j 8 $(SIGNOFF_FLAGS) > build/signoff/lichen_dseq_1ghz.log 2>&1 & fast=$$!; \
-	signoff run $(SIGNOFF_CONFIG) -j 6 $(SIGNOFF_FLAGS) > build/signoff/lichen_dseq.log 2>&1; slow=$$?; \
-	wait $$fast; fast=$$?; cat build/signoff/lichen_dseq_1ghz.log build/signoff/lichen_dseq.log; \
-	[ $$fast -eq 0 ] && [ $$slow -eq 0 ]
-	for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade xprop mbist_power ir_rails power_breakdown || exit 1; done
+	for pair in $(SIGNOFF_PAIRS); do \
+		fast=$${pair%%:*}; slow=$${pair#*:}; fast_name=$$(basename $$fast .toml); slow_name=$$(basename $$slow .toml); \
+		signoff run $$fast -j 8 $(SIGNOFF_FLAGS) > build/signoff/$$fast_name.log 2>&1 & fast_job=$$!; \
+		signoff run $$slow -j 6 $(SIGNOFF_FLAGS) > build/signoff/$$slow_name.log 2>&1; slow_status=$$?; \
+		wait $$fast_job; fast_status=$$?; cat build/signoff/$$fast_name.log build/signoff/$$slow_name.log; \
+		[ $$fast_status -eq 0 ] && [ $$slow_status -eq 0 ] || exit 1; \
+	done
+	pids=; for grade in $(GRADES); do \
+		$(MAKE) --no-print-directory GRADE=$$grade xprop mbist_power ir_rails power_breakdown > build/signoff/$$grade.extra.log 2>&1 & \
+		pids="$$pids $$!"; \
+	done; \
+	for grade in $(PORTRAIT_GRADES); do \
+		$(MAKE) --no-print-directory $(PORTRAIT_VARS) GRADE=$$grade xprop mbist_power ir_rails power_breakdown > build/signoff/$$grade.extra.log 2>&1 & \
+		pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	for grade in $(GRADES) $(PORTRAIT_GRADES); do echo "== $$grade"; grep -h '^xprop\|^ir\|^FIGURE\|^cell power\|^clock gating\|rror' build/signoff/$$grade.extra.log; done; \
+	[ $$failed -eq 0 ]
 	$(MAKE) --no-print-directory plan_figures
+	$(MAKE) --no-print-directory portrait_plan_figures
 
 # the release's power, area and hold figures of the design plan against their targets
 plan_figures:
 	python3 scripts/plan_figures.py build/signoff $(HANDOFF_DIR)/hold_buffers.txt signoff/pending
+
+# ---- the portrait derivative ----
+
+# Release 1.4's derivative: revision 2's netlist, synthesized from the patched
+# copy, laid out from scratch in the portrait outline in a build folder of its
+# own, with no ECO stage. Any layout or check target runs on it as
+# portrait_<target>, e.g. make portrait_final, make portrait_floorplan_check.
+PORTRAIT_DIR = build/portrait
+PORTRAIT_GRADES = lichen_dseq_portrait_1ghz lichen_dseq_portrait
+PORTRAIT_VARS = FLOW_OUTLINE=portrait LAYOUT_DIR=$(PORTRAIT_DIR) LAYOUT_NETLIST=$(ECO_SYNTH_DIR)/$(TOP).v \
+	FINAL_STAGE=final HANDOFF_DIR=$(PORTRAIT_DIR)/handoff SCAN_SIM_DIR=$(PORTRAIT_DIR)/scan \
+	SCAN_BYPASS_DIR=$(PORTRAIT_DIR)/scan_bypass CAPTURE_SIM_DIR=$(PORTRAIT_DIR)/capture \
+	HOLD_CAUSE_DIR=$(PORTRAIT_DIR)/hold_causes TEST_DOC_SECTION="Portrait derivative" \
+	DRC_CONFIG=signoff/lichen_dseq_portrait.toml DRC_GRID="13 19" \
+	DRC_SIGNOFF_DIR=build/signoff/lichen_dseq_portrait/drc DRC_SEED_ROOT=$(PORTRAIT_DIR)/drc
+
+portrait_%:
+	$(MAKE) --no-print-directory $(PORTRAIT_VARS) $*
+
+.PHONY: portrait portrait_checks portrait_plan_figures
+
+# the derivative's layout, its own checks and its hand-off views
+portrait: eco_synth views
+	$(MAKE) --no-print-directory portrait_final
+	$(MAKE) --no-print-directory portrait_checks
+	$(MAKE) --no-print-directory portrait_handoff
+
+# The project's own checks on the derivative: floorplan and its failing copy,
+# clock insertion and skew at both corners, the spare cells and their reach,
+# the chain trace with its failing copy, shift and capture simulation, the
+# test document's section, Vt share, the hold buffers and the lockup latches'
+# paths, all on its final layout.
+portrait_checks:
+	$(MAKE) --no-print-directory portrait_floorplan_check
+	$(MAKE) --no-print-directory portrait_floorplan_pin_test
+	$(MAKE) --no-print-directory portrait_layout_report REPORT_STAGE=final
+	$(MAKE) --no-print-directory portrait_spare_check
+	$(MAKE) --no-print-directory portrait_spare_reach
+	$(MAKE) --no-print-directory portrait_scan_sim
+	$(MAKE) --no-print-directory portrait_capture_sim
+	$(MAKE) --no-print-directory portrait_test_doc
+	$(MAKE) --no-print-directory portrait_scan_lockup_test
+	$(MAKE) --no-print-directory portrait_vt_share
+	$(MAKE) --no-print-directory portrait_hold_buffers
+	$(MAKE) --no-print-directory portrait_latch_paths
+
+# the derivative's figures of review item PD-2 beside the landscape layout's
+portrait_plan_figures:
+	python3 scripts/plan_figures.py build/signoff $(PORTRAIT_DIR)/handoff/hold_buffers.txt signoff/pending portrait

@@ -256,3 +256,28 @@ layout. The case below was raised against release 1.3.
      - serious
      - The stitch places a latch on the launching clock at every change of clock root or clock-gate branch, free-running to gated and back included, and keeps each branch's flip-flops together (250 branch and clock crossings, 250 latches, on the R16 base). The chain trace fails on any such crossing without a latch. The plan's Test section, the test document and the README's target row give the specification's words again.
      - ``make scan_chains`` on the final layouts of R16 and R17 (every crossing latched); ``make scan_lockup_test`` in ``make signoff``, which takes a copy of the final DEF with one latch between two branches of ``core_clk`` bypassed and requires the trace to fail on that crossing alone (it does; the release 1.3 trace passed the same copy); the ``shift`` mode of both sign-off runs, which times the paths through the latches at SS and FF
+
+Release 1.4 adds a portrait derivative of the block (design plan, section
+Portrait derivative). Its plan was read against the geometry, the budgets and
+the locked limits; the two cases below were found and fixed in the plan
+before any layout.
+
+.. list-table:: Review of the portrait derivative
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PD-1
+     - The first drawing put the completion macro with the status sequencer under pipeline 1's column on the east edge. In a column the macros' heights run along the edge: 2 x 33.6 + 2 x 28.0 + 42.0 = 165.2 um, the whole core of about 165 um before any halo, and 175.2 um with the halos. The 105 ring and TAP pins, which need about 10.1 um of edge at two M4 tracks, would get 9.1 um outside the core, and the ring node, TAP and MBIST controller no room.
+     - serious
+     - Both columns stand on the south edge with four macros each (136 um with the halos). The R2T pair and the completion macro stand between the columns, 14 um above the south core edge, which leaves the ``desc_*`` and ``cpl_*`` port registers a band of 13 um. The ring and TAP pins take 35 um of the east edge above pipeline 1's column (y 144 to 179 um), and the scan pins the west edge above pipeline 0's.
+     - ``make portrait_floorplan_check`` on the floorplan and the placed design of R18 and R19 (macros on their edges, inside the core, with their orientation and keep-outs; every pin on its edge, stretch and layer), seen failing on a copy with ``tdo`` on the west edge (``make portrait_floorplan_pin_test``); the derivative's placement (R18) and full layout (R19), signed off at both grades
+   * - PD-2
+     - The derivative's own figures were first written as release 1.3's measured figures plus 3% for cell power and hold buffers, and for area. Against release 1.3's own targets (13.5 mW, 2,100 buffers, 8,725 um2) two were tighter and the area 255 um2 looser, which would give back nearly all of the recovery's 270 um2.
+     - serious
+     - Every figure takes the same rule against the same base: the landscape layout's measured figure at the release that the derivative derives from (release 1.3.1, R17), within 3%: cell power at the 1.0 GHz workload at most 13.50 mW (13.11 mW), hold buffers at most 1,857 (1,803), cell area at most 9,067.7 um2 (8,803.6 um2); and hold at FF at least +13.7 ps in every mode at both grades. These are the project's figures, not locked limits.
+     - ``make portrait_plan_figures`` in ``make signoff``, which reads each figure of the derivative and of the landscape layout from the same build by the same scripts and prints them side by side; records R18 and R19

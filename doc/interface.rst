@@ -547,12 +547,15 @@ access takes up to 16 ring cycles.
    * - 25:17
      - active tasks of pipeline 1
    * - 31:28
-     - ``REVISION``, the metal revision, 2 in releases 1.1 and 1.2
+     - ``REVISION``, the metal revision, 2 in releases 1.1 and later, and in the portrait derivative
 
 The other bits of STATUS read 0. ``REVISION`` and the version field of IDCODE
 carry the same metal revision, and both change only by a metal-only ECO. The
 base layout, metal revision 1, reads IDCODE 0x1D5E0001 and 0 in bits 31:28 of
-STATUS.
+STATUS. The portrait derivative of release 1.4 is built from revision 2's
+RTL, so it reads revision 2's values, IDCODE 0x2D5E0001 and 2 in bits 31:28
+of STATUS, like the landscape layout's metal revision 2; its own metal
+changes would count on from there.
 
 Counters, ``c`` from 0: ``hdr_bad``, ``hdr_idle``, ``hdr_stale``, ``hdr_range``,
 ``dup``, ``window``, ``abort_miss``, ``busy``. Session registers reset to 0
@@ -644,7 +647,8 @@ Capture-IR loads 0b0001, so the first four bits out of Shift-IR are 1, 0, 0,
 
 The IDCODE value is the default of the ``IDCODE`` parameter of the TAP. It is
 built into the netlist, so another manufacturer code needs a rebuild of the
-block or a metal-only ECO.
+block or a metal-only ECO. Both layouts of release 1.4, the landscape ECO
+layout and the portrait derivative, read 0x2D5E0001.
 
 .. list-table:: MBIST_STATUS
    :header-rows: 1

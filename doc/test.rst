@@ -419,3 +419,143 @@ in the IDCODE value and the STATUS revision bits, passes in place of the
 ECO's for seeds 1 to 8.
 
 Not checked here: ATPG and fault coverage.
+
+Portrait derivative
+-------------------
+
+The portrait derivative (design plan, section Portrait derivative) is
+stitched by the same flow on its own placement, so its chains differ from the
+landscape layout's in their order and cuts, not in their rules: 16 chains,
+ordered by placement within each clock group, a lockup latch on the launching
+clock at every change of clock or clock-gate branch, and the same modes,
+ports and TAP segment as above. Its scan ports sit on the west edge, above
+pipeline 0's macro column. The figures below are traced from its final
+layout (run R19) by ``make portrait_scan_chains``, which writes
+``build/portrait/handoff/scan_chains.txt``, and ``make portrait_test_doc``
+holds this section to that file.
+
+.. list-table:: Scan chains of the portrait derivative
+   :header-rows: 1
+
+   * - Chain
+     - Length
+     - Shift count
+     - ``scan_out``
+     - Lockup latches
+     - Clocks, in shift order
+   * - 0
+     - 794
+     - 794
+     - true
+     - 24
+     - ``core_clk`` (686 flip-flops), ``ring_clk`` (108)
+   * - 1
+     - 797
+     - 797
+     - inverted
+     - 68
+     - ``core_clk``
+   * - 2
+     - 790
+     - 790
+     - true
+     - 28
+     - ``core_clk``
+   * - 3
+     - 794
+     - 794
+     - true
+     - 6
+     - ``core_clk``
+   * - 4
+     - 794
+     - 794
+     - true
+     - 3
+     - ``core_clk``
+   * - 5
+     - 793
+     - 793
+     - inverted
+     - 4
+     - ``core_clk``
+   * - 6
+     - 794
+     - 794
+     - true
+     - 13
+     - ``core_clk``
+   * - 7
+     - 795
+     - 795
+     - inverted
+     - 11
+     - ``core_clk``
+   * - 8
+     - 792
+     - 792
+     - true
+     - 8
+     - ``core_clk``
+   * - 9
+     - 794
+     - 794
+     - true
+     - 8
+     - ``core_clk``
+   * - 10
+     - 793
+     - 793
+     - inverted
+     - 9
+     - ``core_clk``
+   * - 11
+     - 794
+     - 794
+     - true
+     - 6
+     - ``core_clk``
+   * - 12
+     - 794
+     - 794
+     - true
+     - 6
+     - ``core_clk``
+   * - 13
+     - 793
+     - 793
+     - inverted
+     - 11
+     - ``core_clk``
+   * - 14
+     - 794
+     - 794
+     - true
+     - 14
+     - ``core_clk``
+   * - 15
+     - 793
+     - 792
+     - inverted
+     - 32
+     - ``tck`` (50 flip-flops, the TAP segment first), ``core_clk`` (743)
+
+The chains hold 12,698 flip-flops: 12,686 scan flip-flops and the 12 of the
+TAP segment. Their lengths differ by 7 flip-flops, inside the 2% that the
+specification allows, and a full load or unload takes 797 cycles, 7.97 us at 100 MHz. The chains pass 253 clock groups (the three
+free-running clocks and 250 clock-gate branches) and cross from one to
+another 251 times, each time through a lockup latch. Of the 251 lockup
+latches, 249 sit where a chain passes from one clock-gate branch to another on the same clock, the free-running clock counted as a branch, one between the gated
+``core_clk`` branch of a session event counter and ``ring_clk`` on chain 0, and one between the free-running
+``tck`` and ``core_clk`` on chain 15. The flow's repair has resized 9 of
+them to ``DLLx2``; the others are ``DLLx1``. As in the landscape layout,
+chain 15 shifts in 792 cycles for its 793 flip-flops, since ``tdo_q`` takes
+its bit on the falling edge.
+
+On the derivative's final layout (R19) ``make portrait_scan_sim`` returned
+every chain's pattern after its shift count, ``make portrait_capture_sim``
+compared 12,697, 12,698 and 12,698 flip-flops after a pulse of ``core_clk``,
+``ring_clk`` and ``tck`` with no mismatch (one flip-flop masked behind a
+macro whose output the pattern left unknown), and ``make
+portrait_scan_lockup_test`` saw the trace fail on a copy with one branch
+lockup bypassed, on that crossing alone.

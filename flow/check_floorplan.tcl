@@ -1,3 +1,8 @@
+# The floorplan and placed design against the outline that the flow setting
+# FLOW_OUTLINE names: outline, utilization, macro edges, orientation and
+# keep-outs, pin edges and layers, and the scan chains.
+source [file join [file dirname [info script]] outline_settings.tcl]
+
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
@@ -35,14 +40,19 @@ set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
+lassign $::outline(aspect) aspect_min aspect_max
 foreach {what ratio} [list core [expr {$core_width / $core_height}] die [expr {$die_width / $die_height}]] {
-  if { $ratio < 1.49 || $ratio > 1.51 } {
-    fault [format "%s aspect %.3f outside 1.49 to 1.51" $what $ratio]
+  if { $ratio < $aspect_min || $ratio > $aspect_max } {
+    fault [format "%s aspect %.3f outside %.2f to %.2f" $what $ratio $aspect_min $aspect_max]
   }
 }
-puts [format "check: core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
-if { abs($die_width - 184.302) > 0.001 || abs($die_height - 122.85) > 0.001 } {
-  fault [format "die %.3f x %.3f um is not the 184.302 x 122.850 um fixed at RTL freeze" $die_width $die_height]
+puts [format "check: %s outline, core %.2f x %.2f um, die %.2f x %.2f um" $::outline_name $core_width $core_height $die_width $die_height]
+lassign $::outline(core) want_core_width want_core_height
+lassign $::outline(margin) margin_x margin_y
+set want_die_width [expr {$want_core_width + 2 * $margin_x}]
+set want_die_height [expr {$want_core_height + 2 * $margin_y}]
+if { abs($die_width - $want_die_width) > 0.001 || abs($die_height - $want_die_height) > 0.001 } {
+  fault [format "die %.3f x %.3f um is not the %.3f x %.3f um of the outline" $die_width $die_height $want_die_width $want_die_height]
 }
 
 # utilization of the floorplan, taps left out
@@ -69,10 +79,6 @@ if { $stage == "floorplan" && $utilization > 55.0 } {
 set halo [expr {round(1.0 * $dbu)}]
 # an edge macro leaves a routing corridor and at most one grid step more to the core edge
 set edge_reach [expr {round(4.4 * $dbu)}]
-set sides {
-  *st1_* north west  *bm1_* north west  *st0_* south west  *bm0_* south west
-  *rt_* south east  *cring* north east
-}
 if { [llength $macros] != 11 } {
   fault "[llength $macros] macros, not 11"
 }
@@ -95,22 +101,44 @@ foreach inst $macros {
     fault "$name at ([um [$box xMin]], [um [$box yMin]]) is off the site and track grid"
   }
   set matched 0
-  foreach {pattern edge half} $sides {
+  foreach {pattern edges orientation half south} $::outline(check_macros) {
     if { ![string match $pattern $name] } {
       continue
     }
     set matched 1
-    if { $edge == "north" && [$core yMax] - [$box yMax] > $edge_reach } {
-      fault "$name is not on the north edge"
+    foreach edge $edges {
+      if { $edge == "north" && [$core yMax] - [$box yMax] > $edge_reach } {
+        fault "$name is not on the north edge"
+      }
+      if { $edge == "south" && [$box yMin] - [$core yMin] > $edge_reach } {
+        fault "$name is not on the south edge"
+      }
+      if { $edge == "west" && [$box xMin] - [$core xMin] > $edge_reach } {
+        fault "$name is not on the west edge"
+      }
+      if { $edge == "east" && [$core xMax] - [$box xMax] > $edge_reach } {
+        fault "$name is not on the east edge"
+      }
     }
-    if { $edge == "south" && [$box yMin] - [$core yMin] > $edge_reach } {
-      fault "$name is not on the south edge"
+    if { [$inst getOrient] != $orientation } {
+      fault "$name is [$inst getOrient], not $orientation with its pins towards the core"
     }
     set centre [expr {([$box xMin] + [$box xMax]) / 2}]
     set middle [expr {([$core xMin] + [$core xMax]) / 2}]
     if { $half == "east" && $centre < $middle } {
       fault "$name is not in the east half"
     }
+    if { $half == "west" && $centre > $middle } {
+      fault "$name is not in the west half"
+    }
+    if { $south != "none" } {
+      lassign $south south_min south_max
+      set distance [um [expr {[$box yMin] - [$core yMin]}]]
+      if { $distance < $south_min || $distance > $south_max } {
+        fault [format "%s stands %.1f um above the south core edge, outside %g to %g" $name $distance $south_min $south_max]
+      }
+    }
+    break
   }
   if { !$matched } {
     fault "$name is no macro of the floorplan"
@@ -152,13 +180,6 @@ if { $stage == "placed" } {
 }
 
 # pins by edge
-set pin_rules {
-  core_clk west 0 10  core_rst_n west 0 10
-  cmd_* west 0 0.5  hdr_* west 0.5 1
-  desc_* east 0 0.5  cpl_* east 0.5 1
-  ring_* north 10 60  tck north 10 60  trst_n north 10 60  tms north 10 60  tdi north 10 60  tdo north 10 60
-  scan_* south 0 1
-}
 foreach bterm [$block getBTerms] {
   if { [$bterm getSigType] in {POWER GROUND} } {
     continue
@@ -175,30 +196,36 @@ foreach bterm [$block getBTerms] {
   set edge [expr {$x <= [$die xMin] + $halo ? "west" : $x >= [$die xMax] - $halo ? "east" :
     $y <= [$die yMin] + $halo ? "south" : $y >= [$die yMax] - $halo ? "north" : "inside"}]
   set layer [[[lindex [[lindex $pins 0] getBoxes] 0] getTechLayer] getName]
-  if { $layer ni {M4 M5 M6 M7} } {
-    fault "port $name is on $layer"
+  # west and east pins on M4, north and south pins on M5, as the plan places them
+  set want_layer [expr {$edge in {west east} ? "M4" : "M5"}]
+  if { $edge != "inside" && $layer != $want_layer } {
+    fault "port $name on the $edge edge is on $layer, not $want_layer"
   }
   set matched 0
-  foreach {pattern want from to} $pin_rules {
+  foreach {pattern want unit from to} $::outline(check_pins) {
     if { ![string match $pattern $name] } {
       continue
     }
     set matched 1
     if { $edge != $want } {
       fault "port $name is on the $edge edge, not $want"
-    } elseif { $want in {west east} && $to <= 1 } {
-      set share [expr {double($y - [$die yMin]) / [$die dy]}]
+      break
+    }
+    # position along the edge, from its west or south end
+    if { $want in {west east} } {
+      set along [expr {$y - [$die yMin]}]
+      set length [$die dy]
+    } else {
+      set along [expr {$x - [$die xMin]}]
+      set length [$die dx]
+    }
+    if { $unit == "share" } {
+      set share [expr {double($along) / $length}]
       if { $share < $from || $share > $to } {
         fault [format "port %s at %.0f%% of the %s edge, outside %.0f%% to %.0f%%" $name [expr {100 * $share}] $want [expr {100 * $from}] [expr {100 * $to}]]
       }
-    } elseif { $want in {west east} } {
-      if { [um $y] < $from || [um $y] > $to } {
-        fault [format "port %s at y %.1f um, outside %g to %g" $name [um $y] $from $to]
-      }
-    } elseif { $to > 1 } {
-      if { [um $x] < $from || [um $x] > $to } {
-        fault [format "port %s at x %.1f um, outside %g to %g" $name [um $x] $from $to]
-      }
+    } elseif { [um $along] < $from || [um $along] > $to } {
+      fault [format "port %s at %.1f um along the %s edge, outside %g to %g" $name [um $along] $want $from $to]
     }
     break
   }

@@ -40,7 +40,10 @@ export GDS_ALLOW_EMPTY = fake.*
 export NUM_CORES = 8
 export OR_SEED = 1
 
-# floorplan: CORE_AREA and DIE_AREA fixed at RTL freeze, written by outline.tcl
+# floorplan: the outline, landscape (3:2, releases 1.0 to 1.3.1) or portrait
+# (2:3, the derivative), whose edges and positions flow/outline_settings.tcl
+# gives; CORE_AREA and DIE_AREA fixed at RTL freeze, written by outline.tcl
+export FLOW_OUTLINE ?= landscape
 -include $(WORK_HOME)/outline.mk
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl

@@ -1,4 +1,5 @@
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] outline_settings.tcl]
 
 proc driver_of { net } {
   foreach iterm [$net getITerms] {
@@ -85,10 +86,13 @@ dict for {inst pins} $macro_pins {
 
   # The macro's own buffer, its pin load and the wire to its pins put it behind
   # the flip-flops of that leaf, which cost hold buffers on nearly every macro
-  # input, so it hangs one level higher.
-  set above [driver_of $parent]
-  if { $above != "NULL" && [regexp {^(BUF|HB)} [[[$above getInst] getMaster] getName]] } {
-    set parent [[[$above getInst] findITerm A] getNet]
+  # input, so it hangs higher: as many levels as the outline gives
+  # (flow/outline_settings.tcl, sram_clock_levels).
+  for {set level 0} {$level < $::outline(sram_clock_levels)} {incr level} {
+    set above [driver_of $parent]
+    if { $above != "NULL" && [regexp {^(BUF|HB)} [[[$above getInst] getMaster] getName]] } {
+      set parent [[[$above getInst] findITerm A] getNet]
+    }
   }
 
   set name [lindex [split [$inst getName] .] 0]

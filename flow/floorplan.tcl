@@ -1,14 +1,19 @@
-# Each low and high pair is mirrored so that the M4 pins of both face one
-# channel, which keeps room for the BIST multiplexers and hold buffers.
+# Macros as the outline arranges them (flow/outline_settings.tcl): rows of
+# pairs along the north and south edges of the landscape outline, columns
+# along the west and east edges of the portrait one. In a row, each low and
+# high pair is mirrored so that the M4 pins of both face one channel, which
+# keeps room for the BIST multiplexers and hold buffers; in a column, every
+# macro faces the core.
+source [file join [file dirname [info script]] outline_settings.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set core_llx [expr {double([$core xMin]) / $dbu}]
+set ::core_llx [expr {double([$core xMin]) / $dbu}]
 set ::core_lly [expr {double([$core yMin]) / $dbu}]
-set core_urx [expr {double([$core xMax]) / $dbu}]
+set ::core_urx [expr {double([$core xMax]) / $dbu}]
 set ::core_ury [expr {double([$core yMax]) / $dbu}]
-set core_width [expr {$core_urx - $core_llx}]
+set ::core_width [expr {$::core_urx - $::core_llx}]
 
 # placement grid: sites and M5 tracks in x, rows and M4 tracks in y
 set ::grid_x 0.432
@@ -18,30 +23,20 @@ set ::grid_y 2.16
 set ::channel 12.0
 set ::halo 1.0
 
-# The north row stays clear of the ring and TAP pins (x up to 60 um), with
-# the ring node, TAP and MBIST controller below them. The south row starts
-# nearer the west edge, so that pipeline 0's logic lies over its macros and
-# not west of them, where every read would cross the row on M6.
-set row_start(north) [expr {$core_llx + 0.33 * $core_width}]
-set row_start(south) [expr {$core_llx + 0.18 * $core_width}]
-
 # Buses from the logic beside a macro row to the far end of the die pass the
 # row in a corridor of one grid step between the row and the core edge, where
 # only M6 would be left over the macros themselves.
 set ::corridor $::grid_y
 
-# room for the desc_* and cpl_* port registers
-set east_margin 12.0
-
-proc find_macro { master pattern } {
+proc find_macro { pattern } {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if { [[$inst getMaster] getName] == $master && [string match $pattern [$inst getName]] } {
+    if { [[$inst getMaster] getType] == "BLOCK" && [string match $pattern [$inst getName]] } {
       lappend found $inst
     }
   }
   if { [llength $found] != 1 } {
-    utl::error FLW 901 "expected one $master matching $pattern, found [llength $found]"
+    utl::error FLW 901 "expected one macro matching $pattern, found [llength $found]"
   }
   return [lindex $found 0]
 }
@@ -80,15 +75,18 @@ proc keep_out { llx lly urx ury } {
     [expr {round($urx * $dbu)}] [expr {round($ury * $dbu)}]]
 }
 
-# a pair from x: west macro, channel, east macro R0 with pins west; the west
-# macro is mirrored (MY) so that its pins face the same channel
-proc place_pair { west east x edge {west_orientation MY} } {
-  lassign [macro_size $west] width height
+# the height of a row's macros on its edge: a corridor from the core edge
+proc row_y { edge height } {
   if { $edge == "north" } {
-    set y [snap [expr {$::core_ury - $height - $::corridor}] $::grid_y down]
-  } else {
-    set y [snap [expr {$::core_lly + $::corridor}] $::grid_y up]
+    return [snap [expr {$::core_ury - $height - $::corridor}] $::grid_y down]
   }
+  return [snap [expr {$::core_lly + $::corridor}] $::grid_y up]
+}
+
+# a pair from x at height y: west macro, channel, east macro R0 with pins
+# west; the west macro is mirrored (MY) so that its pins face the same channel
+proc place_pair { west east x y {west_orientation MY} } {
+  lassign [macro_size $west] width height
   set x_west [snap $x $::grid_x up]
   set x_east [snap [expr {$x_west + $width + $::channel}] $::grid_x up]
   put_macro $west $x_west $y $west_orientation
@@ -103,29 +101,92 @@ proc place_pair { west east x edge {west_orientation MY} } {
   return [expr {$x_east + $width}]
 }
 
-# pipelines: state pair then bitmap pair, back to back
-foreach {pipe edge} {1 north 0 south} {
-  set x $row_start($edge)
-  foreach {kind master} {st fakeregfile_128x64 bm fakeregfile_64x64} {
-    set low [find_macro $master "*${kind}${pipe}_lo*"]
-    set high [find_macro $master "*${kind}${pipe}_hi*"]
-    set x [place_pair $low $high $x $edge]
+# A row of pipelines: state pair then bitmap pair, back to back, from a share
+# of the core width. The landscape north row stays clear of the ring and TAP
+# pins (x up to 60 um), with the ring node, TAP and MBIST controller below
+# them. The south row starts nearer the west edge, so that pipeline 0's logic
+# lies over its macros and not west of them, where every read would cross the
+# row on M6.
+proc macro_row { edge share kinds } {
+  set x [expr {$::core_llx + $share * $::core_width}]
+  foreach kind $kinds {
+    set low [find_macro "*${kind}_lo*"]
+    set high [find_macro "*${kind}_hi*"]
+    set x [place_pair $low $high $x [row_y $edge [lindex [macro_size $low] 1]]]
   }
 }
 
-# R2T table at the southeast. All its logic lies to the west, so both macros
-# face west and the low one takes its nets without crossing the other.
-set rt_low [find_macro fakeregfile_64x64 "*rt_lo*"]
-set rt_high [find_macro fakeregfile_64x64 "*rt_hi*"]
-lassign [macro_size $rt_low] rt_width rt_height
-set rt_x [expr {$core_urx - $east_margin - 2 * $rt_width - $::channel}]
-place_pair $rt_low $rt_high $rt_x south R0
+# A pair against the east core edge, a margin away for the port registers.
+# The landscape R2T table's logic lies to the west, so both macros face west
+# and the low one takes its nets without crossing the other.
+proc macro_east_pair { edge margin kind orientation } {
+  set low [find_macro "*${kind}_lo*"]
+  set high [find_macro "*${kind}_hi*"]
+  lassign [macro_size $low] width height
+  place_pair $low $high [expr {$::core_urx - $margin - 2 * $width - $::channel}] [row_y $edge $height] $orientation
+}
 
-# completion ring at the northeast, pins west towards the status sequencer
-set ring [find_macro fakeram_256x64 "*cring*"]
-lassign [macro_size $ring] ring_width ring_height
-put_macro $ring [snap [expr {$core_urx - $east_margin - $ring_width}] $::grid_x down] \
-  [snap [expr {$::core_ury - $ring_height - $::corridor}] $::grid_y down] R0
+# one macro against the east core edge, a margin away; R0 puts its pins west
+proc macro_east_single { edge margin kind orientation } {
+  set inst [find_macro "*${kind}*"]
+  lassign [macro_size $inst] width height
+  put_macro $inst [snap [expr {$::core_urx - $margin - $width}] $::grid_x down] [row_y $edge $height] $orientation
+}
+
+# A column on the west or east edge, standing on the south edge, the macros
+# from south to north with their halos between them. No bus passes a column
+# on its outer side, so it stands flush with the core edges, where a corridor
+# would hold rows too narrow for a spare group. The west column is mirrored
+# (MY) and the east one R0, so that the pins of both face the core. Beside
+# the pins, global placement fills a strip of half a channel to 40% at most,
+# for the BIST multiplexers and hold buffers.
+proc macro_column { edge orientation names } {
+  set y [snap $::core_lly $::grid_y up]
+  set bottom $y
+  foreach name $names {
+    set inst [find_macro "*${name}*"]
+    lassign [macro_size $inst] width height
+    if { $edge == "west" } {
+      set x [snap $::core_llx $::grid_x up]
+    } else {
+      set x [snap [expr {$::core_urx - $width - 3 * 0.054}] $::grid_x down]
+    }
+    put_macro $inst $x $y $orientation
+    set y [snap [expr {$y + $height + 2 * $::halo}] $::grid_y up]
+  }
+  set top [expr {$y - 2 * $::halo}]
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if { $edge == "west" } {
+    set pin_edge [expr {double([$box xMax]) / $dbu + $::halo}]
+    set strip [keep_out $pin_edge $bottom [expr {$pin_edge + $::channel / 2}] $top]
+  } else {
+    set pin_edge [expr {double([$box xMin]) / $dbu - $::halo}]
+    set strip [keep_out [expr {$pin_edge - $::channel / 2}] $bottom $pin_edge $top]
+  }
+  $strip setMaxDensity 40
+}
+
+# a pair between the columns, from a share of the core width, a margin above
+# the south core edge for the port registers, facing its channel
+proc macro_inner_pair { share margin kind } {
+  set low [find_macro "*${kind}_lo*"]
+  set high [find_macro "*${kind}_hi*"]
+  place_pair $low $high [expr {$::core_llx + $share * $::core_width}] \
+    [snap [expr {$::core_lly + $margin}] $::grid_y up]
+}
+
+# one macro between the columns, from a share of the core width, a margin
+# above the south core edge
+proc macro_inner_single { share margin kind orientation } {
+  set inst [find_macro "*${kind}*"]
+  put_macro $inst [snap [expr {$::core_llx + $share * $::core_width}] $::grid_x up] \
+    [snap [expr {$::core_lly + $margin}] $::grid_y up] $orientation
+}
+
+foreach item $::outline(macros) {
+  macro_[lindex $item 0] {*}[lrange $item 1 end]
+}
 
 # Halos are hard. The corridor and strip between a macro and the core edge
 # keep logic out only during global placement, because the rows there keep
@@ -142,8 +203,14 @@ foreach inst [$block getInsts] {
   if { $ury > $::core_ury - 2 * $::halo - $::corridor } {
     [keep_out $llx $ury $urx $::core_ury] setSoft
   }
-  if { $lly < $::core_lly + 2 * $::halo + $::corridor } {
+  if { $lly < $::core_lly + 2 * $::halo + $::corridor && $lly > $::core_lly } {
     [keep_out $llx $::core_lly $urx $lly] setSoft
+  }
+  if { $llx < $::core_llx + 2 * $::halo + $::corridor && $llx > $::core_llx } {
+    [keep_out $::core_llx $lly $llx $ury] setSoft
+  }
+  if { $urx > $::core_urx - 2 * $::halo - $::corridor && $urx < $::core_urx } {
+    [keep_out $urx $lly $::core_urx $ury] setSoft
   }
   keep_out $llx $lly $urx $ury
   puts [format "macro %-28s %-20s %4s at (%.3f, %.3f)" [$inst getName] [[$inst getMaster] getName] \

@@ -1,20 +1,17 @@
 # Core and die outline, fixed at RTL freeze from 54% starting utilization of
-# the frozen netlist. The starting utilization of the current netlist is
-# reported against it, with every plain flop at its scan twin's area, because
-# the swap follows the floorplan.
+# the frozen netlist, in the outline that the flow setting FLOW_OUTLINE names
+# (flow/outline_settings.tcl). The starting utilization of the current
+# netlist is reported against it, with every plain flop at its scan twin's
+# area, because the swap follows the floorplan.
+source [file join [file dirname [info script]] outline_settings.tcl]
 foreach lef $::env(OUTLINE_LEFS) {
   read_lef $lef
 }
 read_verilog $::env(OUTLINE_NETLIST)
 link_design $::env(OUTLINE_TOP)
 
-set aspect 1.5
-set site_width 0.054
-set row_height 0.27
-
-# margins in the ratio of the outline, so that die and core are both 3:2
-set margin_y 2.16
-set margin_x [expr {$aspect * $margin_y}]
+# margins in the ratio of the outline, so that die and core have one aspect
+lassign $::outline(margin) margin_x margin_y
 
 set db [ord::get_db]
 set dbu [[$db getTech] getDbUnitsPerMicron]
@@ -44,12 +41,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   set cell_area [expr {$cell_area + [master_area $master]}]
 }
 
-set core_width 177.822
-set core_height 118.530
+lassign $::outline(core) core_width core_height
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 
 puts [format "outline: cells %.1f um2 (%d flops at scan area), macros %.1f um2" $cell_area $swapped $macro_area]
+puts "outline: $::outline_name"
 puts [format "outline: core %.3f x %.3f um, aspect %.3f, utilization %.1f%%" \
   $core_width $core_height [expr {$core_width / $core_height}] \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

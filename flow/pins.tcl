@@ -1,12 +1,13 @@
-# Pins by edge, each bus in bit order. West and east pins are on M4, north and
-# south pins on M5, each centred on a routing track.
+# Pins by edge, each bus in bit order, on the edges and stretches that the
+# outline gives (flow/outline_settings.tcl). West and east pins are on M4,
+# north and south pins on M5, each centred on a routing track.
+source [file join [file dirname [info script]] outline_settings.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set ::die_width [expr {double([$die xMax]) / $dbu}]
 set ::die_height [expr {double([$die yMax]) / $dbu}]
-set middle [expr {$::die_height / 2}]
 
 proc ports { args } {
   set names {}
@@ -53,23 +54,16 @@ proc place_edge { names edge begin end } {
   }
 }
 
-# west: clock and reset at the southwest corner, commands below the middle, headers above
-place_edge [list core_clk core_rst_n] west 3.0 5.0
-place_edge [ports cmd_valid cmd_ready cmd_data*] west 7.0 [expr {$middle - 1.0}]
-place_edge [ports hdr_valid hdr_ready hdr_data*] west [expr {$middle + 1.0}] [expr {$::die_height - 3.0}]
-
-# east: descriptors below the middle, completions above
-place_edge [ports desc_valid desc_ready desc_data*] east 3.0 [expr {$middle - 1.0}]
-place_edge [ports cpl_valid cpl_ready cpl_data*] east [expr {$middle + 1.0}] [expr {$::die_height - 3.0}]
-
-# north, west part: register ring then TAP
-set ring [concat [ports ring_clk ring_rst_n] [ports ring_in_valid ring_in_data*] \
-  [ports ring_out_valid ring_out_data*]]
-set tap [list tck trst_n tms tdi tdo]
-place_edge [concat $ring $tap] north 10.0 60.0
-
-# south: scan
-place_edge [concat [ports scan_mode scan_en] [ports scan_in*] [ports scan_out*]] south 10.0 60.0
+# the pins of the outline, group by group, each spread over its stretch of
+# its edge
+foreach {groups edge begin end} $::outline(pins) {
+  set names {}
+  foreach patterns $groups {
+    set names [concat $names [ports {*}$patterns]]
+  }
+  set length [expr {$edge in {west east} ? $::die_height : $::die_width}]
+  place_edge $names $edge [expr $begin] [expr $end]
+}
 
 # every port must have found its edge
 foreach bterm [$block getBTerms] {

@@ -58,6 +58,40 @@ foreach clock {core_clk ring_clk tck} {
     incr misses
   }
 }
+# The tree's top buffer stands apart from the SRAM clock buffers: two strong
+# clock buffers side by side made release 1.3's worst VDD drop (design plan,
+# section Portrait derivative). At least 10 um between them.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set top [$block findInst clkbuf_0_core_clk]
+if { $top == "NULL" } {
+  puts "clock: FAIL no top buffer clkbuf_0_core_clk"
+  incr misses
+} else {
+  lassign [$top getLocation] top_x top_y
+  set nearest ""
+  set nearest_um 1e9
+  foreach inst [$block getInsts] {
+    if { [string match clkbuf_macro_* [$inst getName]] } {
+      lassign [$inst getLocation] x y
+      set distance [expr {double(abs($x - $top_x) + abs($y - $top_y)) / $dbu}]
+      if { $distance < $nearest_um } {
+        set nearest_um $distance
+        set nearest [$inst getName]
+      }
+    }
+  }
+  if { $nearest eq "" } {
+    puts "clock: FAIL no SRAM clock buffer clkbuf_macro_*"
+    incr misses
+  } else {
+    puts [format "clock: top buffer clkbuf_0_core_clk %.1f um from the nearest SRAM clock buffer, %s" $nearest_um $nearest]
+    if { $nearest_um < 10.0 } {
+      puts "clock: FAIL the top buffer stands within 10 um of an SRAM clock buffer"
+      incr misses
+    }
+  }
+}
 if { $misses > 0 } {
   exit 1
 }

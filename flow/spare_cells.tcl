@@ -1,5 +1,6 @@
 # Spare cell groups for metal-only changes after tapeout. A group sits at the
-# centre of each cell of an 11 x 7 grid over the core, or on the nearest free
+# centre of each cell of a grid over the core, 11 x 7 in the landscape
+# outline and 7 x 11 in the portrait one (flow/outline_settings.tcl), or on the nearest free
 # rows where that centre falls on a macro or its halo. Groups then fill the
 # gaps, the channels and corridors among them, until every row point has a
 # whole group within the plan's reach. Every input is tied low, the cells are
@@ -12,8 +13,8 @@ set db [ord::get_db]
 set ::dbu [$::block getDbUnitsPerMicron]
 set core [$::block getCoreArea]
 
-set grid_columns 11
-set grid_rows 7
+source [file join [file dirname [info script]] outline_settings.tcl]
+lassign $::outline(spare_grid) grid_columns grid_rows
 # a whole group within this reach of every row point, in um: the plan's
 # about 15 um, less the sampling step of the check on the final layout
 set reach_um 14.5

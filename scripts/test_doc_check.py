@@ -202,8 +202,8 @@ def sentence(text, pattern, what):
 
 # comparisons
 
-def check_chain_table(tables, chains, faults):
-    title, section, header, rows = find_table(tables, title="Scan chains of the final layout")
+def check_chain_table(tables, chains, faults, title="Scan chains of the final layout"):
+    title, section, header, rows = find_table(tables, title=title)
     if not header or len(header[0]) != 6:
         raise Unreadable("chain table: header row of six columns expected")
     covered = []
@@ -284,18 +284,26 @@ def check_modes(tables, modes, faults):
                               f"{modes[mode][pin]} in the chain file")
 
 
-def check_prose(text, tables, chains, faults):
-    text = flat(text)
-    lengths = [chain["length"] for chain in chains.values()]
-    shifts = [chain["shift"] for chain in chains.values()]
+def chain_figures(chains):
+    """Lengths, shift counts, scan flip-flops, TAP segment flip-flops and lockups of the traced chains."""
     elements = [element for chain in chains.values() for element in chain["elements"]]
-    flops = sum(1 for element in elements if element[0] == "flop")
-    segment = sum(1 for element in elements if element[0] == "segment")
-    lockups = [(index,) + lockup for index, chain in chains.items() for lockup in chain["lockup_list"]]
+    return ([chain["length"] for chain in chains.values()], [chain["shift"] for chain in chains.values()],
+            sum(1 for element in elements if element[0] == "flop"),
+            sum(1 for element in elements if element[0] == "segment"),
+            [(index,) + lockup for index, chain in chains.items() for lockup in chain["lockup_list"]])
 
+
+def comparer(faults):
     def compare(what, documented, traced):
         if documented != traced:
             faults.append(f"{what}: {documented} in the text, {traced} traced")
+    return compare
+
+
+def check_prose(text, tables, chains, faults):
+    text = flat(text)
+    lengths, shifts, flops, segment, lockups = chain_figures(chains)
+    compare = comparer(faults)
 
     match = sentence(text, rf"full load or unload takes ({NUMBER}) cycles, ([\d.]+) us at 100 MHz", "the full load")
     compare("full load cycles", number(match.group(1)), max(shifts))
@@ -337,6 +345,12 @@ def check_prose(text, tables, chains, faults):
             continue
         compare(f"chain {index} shift count", number(shift), chain["shift"])
         compare(f"chain {index} length", number(length), chain["length"])
+
+
+def check_results(text, tables, chains, faults):
+    text = flat(text)
+    lengths, _, flops, segment, lockups = chain_figures(chains)
+    compare = comparer(faults)
 
     match = sentence(text, rf"\(RTL commit \w+, ({NUMBER}) flip-flops, ({NUMBER}) lockup latches\)", "the run's figures")
     compare("flip-flops of the run", number(match.group(1)), flops + segment)
@@ -422,21 +436,54 @@ def check_segment(text, tables, chains, faults):
                       + "; traced " + ", ".join(f"{name} ({phase})" for name, phase in traced))
 
 
+def section_text(text, heading):
+    """The text of a section, from its heading to the next heading of the same level."""
+    lines = text.splitlines()
+    for index in range(len(lines) - 1):
+        if lines[index].strip() == heading and re.fullmatch(r"(-{3,}|={3,})", lines[index + 1].strip()):
+            mark = lines[index + 1].strip()[0]
+            end = len(lines)
+            for later in range(index + 2, len(lines) - 1):
+                if lines[later].strip() and re.fullmatch(re.escape(mark) + "{3,}", lines[later + 1].strip()):
+                    end = later
+                    break
+            return "\n".join(lines[index:end])
+    raise Unreadable(f"no section '{heading}'")
+
+
 def main():
-    if len(sys.argv) != 3:
-        print("usage: test_doc_check.py TEST.rst SCAN_CHAINS.txt", file=sys.stderr)
+    if len(sys.argv) not in (3, 4):
+        print("usage: test_doc_check.py TEST.rst SCAN_CHAINS.txt [SECTION]", file=sys.stderr)
         return 1
-    document, chain_file = sys.argv[1:]
+    document, chain_file = sys.argv[1:3]
+    section = sys.argv[3] if len(sys.argv) == 4 else None
     faults = []
     try:
         chains, modes = read_chains(chain_file)
         text = open(document).read()
-        tables = list_tables(text)
-        check_records(chains, faults)
-        check_chain_table(tables, chains, faults)
-        check_modes(tables, modes, faults)
-        check_segment(text, tables, chains, faults)
-        check_prose(text, tables, chains, faults)
+        if section is None:
+            # the main text, without the sections of derived layouts, which
+            # are checked against their own chain files
+            for derived in ("Portrait derivative",):
+                try:
+                    text = text.replace(section_text(text, derived), "")
+                except Unreadable:
+                    pass
+            tables = list_tables(text)
+            check_records(chains, faults)
+            check_chain_table(tables, chains, faults)
+            check_modes(tables, modes, faults)
+            check_segment(text, tables, chains, faults)
+            check_prose(text, tables, chains, faults)
+            check_results(text, tables, chains, faults)
+        else:
+            # a derived layout's section: its chain table and the sentences on
+            # its chains, with the modes, ports and TAP segment of the main text
+            text = section_text(text, section)
+            tables = list_tables(text)
+            check_records(chains, faults)
+            check_chain_table(tables, chains, faults, title=f"Scan chains of the {section.lower()}")
+            check_prose(text, tables, chains, faults)
     except (OSError, Unreadable) as error:
         print(f"test doc: FAIL {error}")
         return 1
