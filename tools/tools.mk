@@ -145,6 +145,13 @@ LAYOUT_DIR ?= build/layout
 LAYOUT_NETLIST ?= build/synth/lichen_dseq.v
 LAYOUT_SDC ?= constraints/flow.sdc
 LAYOUT_RESULTS = $(LAYOUT_DIR)/results/asap7/lichen_dseq/base
+# The layout that the own checks and the hand-off read: eco, the landscape
+# layout of metal revision 2 made by the ECO on the base, or final, a layout
+# built from revision 2's RTL itself (the portrait derivative).
+FINAL_STAGE ?= eco
+FINAL_DEF = $(LAYOUT_DIR)/$(FINAL_STAGE).def
+FINAL_NETLIST = $(LAYOUT_DIR)/$(FINAL_STAGE).v
+FINAL_RESULTS = $(if $(filter eco,$(FINAL_STAGE)),$(ECO_RESULTS),$(LAYOUT_RESULTS))
 LAYOUT_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 LAYOUT_LEFS = $(LAYOUT_LEF_DIR)/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(LAYOUT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -155,7 +162,7 @@ LAYOUT_SLOW_LIBS = $(SLOW_CELL_LIBS) $(MACRO_LIBS)
 # The stages are run by their do- targets, which look at no file dates; the
 # stage rule below decides what is redone.
 LAYOUT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(abspath $(LAYOUT_DIR)) OPENROAD_EXE=$(shell command -v $(LAYPNR)) \
+	WORK_HOME=$(abspath $(LAYOUT_DIR)) FLOW_OUTLINE=$(FLOW_OUTLINE) OPENROAD_EXE=$(shell command -v $(LAYPNR)) \
 	SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) \
 	LAYOUT_SDC_FILE=$(abspath $(LAYOUT_SDC)) POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/route_repair.tcl
 
@@ -183,7 +190,7 @@ LAYOUT_CTS_TCL = flow/cts_pre.tcl flow/cts_post.tcl $(LAYOUT_SDC_FILES)
 LAYOUT_ROUTE_TCL = flow/route_pre.tcl flow/route_post.tcl
 LAYOUT_FINAL_TCL = flow/final_pre.tcl
 
-.PHONY: layout_netlist floorplan place cts grt route final floorplan_ir ir_rails floorplan_check placed_check \
+.PHONY: layout_netlist floorplan place cts grt route final floorplan_ir ir_rails floorplan_check floorplan_pin_test placed_check \
 	layout_picture layout_report latch_paths
 
 # the netlist and constraints read into the database; synthesis is run by its own target, never from here
@@ -192,7 +199,7 @@ LAYOUT_FINAL_TCL = flow/final_pre.tcl
 LAYOUT_PERIOD_STAMP = $(LAYOUT_DIR)/core_period.txt
 
 layout_netlist:
-	@mkdir -p $(LAYOUT_DIR); echo "core period $(CORE_PERIOD_PS) ps" > $(LAYOUT_PERIOD_STAMP).new; \
+	@mkdir -p $(LAYOUT_DIR); echo "core period $(CORE_PERIOD_PS) ps, outline $(FLOW_OUTLINE)" > $(LAYOUT_PERIOD_STAMP).new; \
 		if cmp -s $(LAYOUT_PERIOD_STAMP).new $(LAYOUT_PERIOD_STAMP); then rm $(LAYOUT_PERIOD_STAMP).new; \
 		else mv $(LAYOUT_PERIOD_STAMP).new $(LAYOUT_PERIOD_STAMP); fi
 	@$(call layout_stage,1_synth,$(LAYOUT_NETLIST) $(LAYOUT_SDC_FILES) flow/config.mk $(LAYOUT_PERIOD_STAMP),\
@@ -200,7 +207,7 @@ layout_netlist:
 		&& $(LAYOUT_ORFS) do-1_synth,)
 
 floorplan: layout_netlist
-	@$(call layout_stage,2_floorplan,$(LAYOUT_RESULTS)/1_synth.sha256 flow/outline.tcl flow/pins.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl,\
+	@$(call layout_stage,2_floorplan,$(LAYOUT_RESULTS)/1_synth.sha256 flow/outline_settings.tcl flow/outline.tcl flow/pins.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl,\
 		OUTLINE_LEFS="$(LAYOUT_LEFS)" OUTLINE_NETLIST=$(LAYOUT_RESULTS)/1_2_yosys.v OUTLINE_TOP=lichen_dseq \
 		OUTLINE_FILE=$(LAYOUT_DIR)/outline.mk $(LAYPNR) -exit flow/outline.tcl > $(LAYOUT_DIR)/outline.log \
 		&& grep '^outline' $(LAYOUT_DIR)/outline.log && $(LAYOUT_ORFS) do-floorplan,floorplan)
@@ -238,7 +245,7 @@ floorplan_ir: floorplan
 
 ir_rails:
 	mkdir -p $(IR_RAILS_DIR)
-	LEF_FILES="$(LAYOUT_LEFS)" LIB_FILES="$(LAYOUT_TYPICAL_LIB)" IR_DEF=$(LAYOUT_DIR)/eco.def \
+	LEF_FILES="$(LAYOUT_LEFS)" LIB_FILES="$(LAYOUT_TYPICAL_LIB)" IR_DEF=$(FINAL_DEF) \
 	IR_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl IR_DIR=$(IR_RAILS_DIR) IR_LIMITS=$(GRADE_LIMITS) \
 	IR_LOADS="workload $(SIGNOFF_DIR)/power/instances.tsv mbist $(MBIST_POWER_DIR)/power/instances.tsv" \
 	$(LAYPNR) -threads 4 -exit scripts/ir_rails.tcl > $(IR_RAILS_DIR)/ir_rails.log 2>&1; \
@@ -253,6 +260,24 @@ floorplan_check:
 		status=$$?; grep '^check' $(LAYOUT_DIR)/check_$$stage.log; [ $$status -eq 0 ] || exit 1; \
 	done
 
+# The floorplan check's own test: a copy of the floorplan with tdo moved to
+# the middle of the west edge must fail the check, on that pin alone.
+PIN_TEST_DIR = $(LAYOUT_DIR)/pin_test
+
+floorplan_pin_test:
+	rm -rf $(PIN_TEST_DIR) && mkdir -p $(PIN_TEST_DIR)
+	python3 tests/floorplan/move_pin.py $(LAYOUT_DIR)/floorplan.def $(PIN_TEST_DIR)/floorplan.def tdo west
+	CHECK_STAGE=floorplan CHECK_DEF=$(PIN_TEST_DIR)/floorplan.def LEF_FILES="$(LAYOUT_LEFS)" \
+		LIB_FILES="$(LAYOUT_TYPICAL_LIB)" FLOW_CONFIG=flow/config.mk \
+		$(OPENROAD) -no_init -threads 4 -exit flow/check_floorplan.tcl > $(PIN_TEST_DIR)/check.log 2>&1; \
+	status=$$?; grep '^check: FAIL' $(PIN_TEST_DIR)/check.log; \
+	if [ $$status -ne 0 ] && [ "$$(grep -c '^check: FAIL' $(PIN_TEST_DIR)/check.log)" = 1 ] \
+		&& grep -q '^check: FAIL port tdo is on the west edge, not ' $(PIN_TEST_DIR)/check.log; then \
+		echo "floorplan pin test: the check fails on tdo on the wrong edge alone"; \
+	else \
+		echo "floorplan pin test: FAIL, the check did not fail on tdo alone (exit $$status)"; exit 1; \
+	fi
+
 # constraints, macros and supplies of the placed design
 PLACED_CHECK_DEF ?= $(LAYOUT_DIR)/placed.def
 placed_check:
@@ -260,10 +285,14 @@ placed_check:
 	$(OPENROAD) -no_init -threads 4 -exit flow/check_placed.tcl > $(LAYOUT_DIR)/check_placed.log 2>&1; \
 	status=$$?; grep '^placed' $(LAYOUT_DIR)/check_placed.log; exit $$status
 
+PICTURE_STAGE ?= placed
+PICTURE_DOC ?= doc/layout.png
+PICTURE_WIDTH ?= 600
+
 layout_picture:
-	LEF_FILES="$(LAYOUT_LEFS)" LIB_FILES="$(LAYOUT_TYPICAL_LIB)" PICTURE_DEF=$(LAYOUT_DIR)/placed.def \
+	LEF_FILES="$(LAYOUT_LEFS)" LIB_FILES="$(LAYOUT_TYPICAL_LIB)" PICTURE_DEF=$(LAYOUT_DIR)/$(PICTURE_STAGE).def \
 	PICTURE_FILE=$(LAYOUT_DIR)/layout.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl
-	convert $(LAYOUT_DIR)/layout.png -resize 600x -colors 32 doc/layout.png
+	convert $(LAYOUT_DIR)/layout.png -resize $(PICTURE_WIDTH)x -colors 32 $(PICTURE_DOC)
 
 # slack and the worst paths, and insertion delay and skew of the trees, of a
 # stage at each corner, with that corner alone loaded
@@ -294,7 +323,7 @@ LATCH_SDC ?= constraints/shift.sdc
 latch_paths:
 	for corner in $(REPORT_CORNERS); do \
 		libs="$(SLOW_CELL_LIBS) $(MACRO_LIBS)"; [ $$corner = fast ] && libs="$(FAST_CELL_LIBS) $(MACRO_LIBS)"; \
-		REPORT_DB=$(ECO_RESULTS)/6_final.odb REPORT_STAGE=eco REPORT_CORNER=$$corner REPORT_SDC=$(abspath $(LATCH_SDC)) \
+		REPORT_DB=$(FINAL_RESULTS)/6_final.odb REPORT_STAGE=$(FINAL_STAGE) REPORT_CORNER=$$corner REPORT_SDC=$(abspath $(LATCH_SDC)) \
 		LIB_FILES="$$libs" REPORT_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
 		REPORT_RCX=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 		$(LAYPNR) -threads 4 -exit scripts/latch_paths.tcl > $(LAYOUT_DIR)/latch_paths_$$corner.log 2>&1 \
@@ -378,7 +407,7 @@ eco_stale: final
 # every chain of the final netlist in shift mode, against the chain description
 # The models made from Liberty leave out the clock gates and the fill, decap and
 # tap cells, so tests/scan/kit_models.tcl writes those.
-SCAN_NETLIST ?= $(LAYOUT_DIR)/eco.v
+SCAN_NETLIST ?= $(FINAL_NETLIST)
 SCAN_SIM_DIR ?= build/scan
 SCAN_SIM_SEED ?= 1
 SCAN_MACRO_MODELS = tb/models/dseq_sram_fault_pkg.sv tb/models/fakeregfile_128x64.sv \
@@ -399,7 +428,7 @@ scan_sim: scan_chains
 
 # the final netlist from an unknown state through every reset at its minimum
 # length, failing on X or Z at any valid or ready output, ring_out_valid or tdo
-XPROP_NETLIST ?= $(LAYOUT_DIR)/eco.v
+XPROP_NETLIST ?= $(FINAL_NETLIST)
 XPROP_DIR ?= build/xprop
 
 .PHONY: xprop
@@ -420,8 +449,8 @@ HANDOFF_DIR ?= build/handoff
 HANDOFF_MODES = func mbist tap shift capture
 # constraints and timing views for each speed grade: core period in ps and folder
 HANDOFF_GRADES = 1000:grade_1ghz 1111:grade_900mhz
-HANDOFF_RESULTS ?= $(ECO_RESULTS)
-HANDOFF_DEF ?= $(LAYOUT_DIR)/eco.def
+HANDOFF_RESULTS ?= $(FINAL_RESULTS)
+HANDOFF_DEF ?= $(FINAL_DEF)
 HANDOFF_VIEW = LEF_FILES="$(LAYOUT_LEFS)" VIEW_DEF=$(HANDOFF_DEF) $(LAYPNR) -threads 4 -exit \
 	scripts/handoff_views.tcl
 
@@ -429,7 +458,7 @@ HANDOFF_VIEW = LEF_FILES="$(LAYOUT_LEFS)" VIEW_DEF=$(HANDOFF_DEF) $(LAYPNR) -thr
 
 # GDS, netlist and parasitics as the layout wrote them; LEF, constraints and
 # timing views from the final DEF, a corner or a mode a session
-handoff: eco
+handoff: $(FINAL_STAGE)
 	rm -rf $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/lib && mkdir -p $(HANDOFF_DIR)/spef
 	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_DIR)/lichen_dseq.gds
 	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF_DIR)/lichen_dseq.v
@@ -461,7 +490,7 @@ handoff: eco
 # gives one capture pulse, and the unloaded state is compared with the next
 # state that tests/capture/capture.py computes from the synthesized netlist,
 # once for each of the three clocks.
-CAPTURE_NETLIST ?= $(LAYOUT_DIR)/eco.v
+CAPTURE_NETLIST ?= $(FINAL_NETLIST)
 CAPTURE_REFERENCE ?= $(ECO_SYNTH_DIR)/$(TOP).v
 CAPTURE_CHAINS ?= $(SCAN_CHAINS)
 CAPTURE_SIM_DIR ?= build/capture
