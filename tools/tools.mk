@@ -190,7 +190,7 @@ LAYOUT_CTS_TCL = flow/cts_pre.tcl flow/cts_post.tcl $(LAYOUT_SDC_FILES)
 LAYOUT_ROUTE_TCL = flow/route_pre.tcl flow/route_post.tcl
 LAYOUT_FINAL_TCL = flow/final_pre.tcl
 
-.PHONY: layout_netlist floorplan place cts grt route final floorplan_ir ir_rails floorplan_check floorplan_pin_test placed_check \
+.PHONY: layout_netlist floorplan place cts grt route final floorplan_ir ir_rails floorplan_check floorplan_pin_test placed_check budgets \
 	layout_picture layout_report latch_paths
 
 # the netlist and constraints read into the database; synthesis is run by its own target, never from here
@@ -329,6 +329,19 @@ latch_paths:
 		$(LAYPNR) -threads 4 -exit scripts/latch_paths.tcl > $(LAYOUT_DIR)/latch_paths_$$corner.log 2>&1 \
 			|| { tail -3 $(LAYOUT_DIR)/latch_paths_$$corner.log; exit 1; }; \
 		grep '^latch' $(LAYOUT_DIR)/latch_paths_$$corner.log; \
+	done
+
+# the budgets that the outline's wire lengths move, on the final layout at
+# each corner under the func constraints at the core period
+budgets:
+	for corner in $(REPORT_CORNERS); do \
+		libs="$(SLOW_CELL_LIBS) $(MACRO_LIBS)"; [ $$corner = fast ] && libs="$(FAST_CELL_LIBS) $(MACRO_LIBS)"; \
+		REPORT_DB=$(FINAL_RESULTS)/6_final.odb REPORT_STAGE=$(FINAL_STAGE) REPORT_CORNER=$$corner \
+		REPORT_SDC=$(abspath constraints/func.sdc) LIB_FILES="$$libs" REPORT_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+		REPORT_RCX=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+		$(LAYPNR) -threads 4 -exit scripts/budgets.tcl > $(LAYOUT_DIR)/budgets_$$corner.log 2>&1 \
+			|| { tail -3 $(LAYOUT_DIR)/budgets_$$corner.log; exit 1; }; \
+		grep '^budget' $(LAYOUT_DIR)/budgets_$$corner.log; \
 	done
 
 # ---- metal-only ECO on the routed base ----
