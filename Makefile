@@ -226,32 +226,34 @@ eco_source:
 
 # Every level from a clean checkout to GDS: the landscape base and the ECO on
 # it, the portrait derivative, their own checks and hand-off views; the
-# sign-off runs of the four configurations side by side, four jobs each; then
-# each grade's four-state run, MBIST power, IR and power breakdown, the
-# grades side by side; and the plan's figures of both layouts. make fails on
-# any configuration.
-SIGNOFF_CONFIGS = $(SIGNOFF_1GHZ_CONFIG) $(SIGNOFF_CONFIG) \
-	signoff/lichen_dseq_portrait_1ghz.toml signoff/lichen_dseq_portrait.toml
-SIGNOFF_RUN_JOBS = 4
+# sign-off runs of the four configurations, the landscape pair side by side
+# and then the portrait pair (four side by side outgrew the machine's 47 GB
+# and one was killed for memory); then each grade's four-state run, MBIST
+# power, IR and power breakdown, two grades side by side; and the plan's
+# figures of both layouts. make fails on any configuration.
+SIGNOFF_PAIRS = $(SIGNOFF_1GHZ_CONFIG):$(SIGNOFF_CONFIG) \
+	signoff/lichen_dseq_portrait_1ghz.toml:signoff/lichen_dseq_portrait.toml
 
 signoff: synth eco_synth final eco views own_checks handoff portrait
 	mkdir -p build/signoff
-	pids=; for config in $(SIGNOFF_CONFIGS); do \
-		signoff run $$config -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) > build/signoff/$$(basename $$config .toml).log 2>&1 & \
-		pids="$$pids $$!"; \
-	done; \
-	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
-	for config in $(SIGNOFF_CONFIGS); do cat build/signoff/$$(basename $$config .toml).log; done; \
-	[ $$failed -eq 0 ]
+	for pair in $(SIGNOFF_PAIRS); do \
+		fast=$${pair%%:*}; slow=$${pair#*:}; fast_name=$$(basename $$fast .toml); slow_name=$$(basename $$slow .toml); \
+		signoff run $$fast -j 8 $(SIGNOFF_FLAGS) > build/signoff/$$fast_name.log 2>&1 & fast_job=$$!; \
+		signoff run $$slow -j 6 $(SIGNOFF_FLAGS) > build/signoff/$$slow_name.log 2>&1; slow_status=$$?; \
+		wait $$fast_job; fast_status=$$?; cat build/signoff/$$fast_name.log build/signoff/$$slow_name.log; \
+		[ $$fast_status -eq 0 ] && [ $$slow_status -eq 0 ] || exit 1; \
+	done
+	failed=0; \
 	pids=; for grade in $(GRADES); do \
 		$(MAKE) --no-print-directory GRADE=$$grade xprop mbist_power ir_rails power_breakdown > build/signoff/$$grade.extra.log 2>&1 & \
 		pids="$$pids $$!"; \
 	done; \
-	for grade in $(PORTRAIT_GRADES); do \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	pids=; for grade in $(PORTRAIT_GRADES); do \
 		$(MAKE) --no-print-directory $(PORTRAIT_VARS) GRADE=$$grade xprop mbist_power ir_rails power_breakdown > build/signoff/$$grade.extra.log 2>&1 & \
 		pids="$$pids $$!"; \
 	done; \
-	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
 	for grade in $(GRADES) $(PORTRAIT_GRADES); do echo "== $$grade"; grep -h '^xprop\|^ir\|^FIGURE\|^cell power\|^clock gating\|rror' build/signoff/$$grade.extra.log; done; \
 	[ $$failed -eq 0 ]
 	$(MAKE) --no-print-directory plan_figures
