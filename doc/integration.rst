@@ -3,7 +3,9 @@ Lichen-DSEQ integration notes
 
 Lichen-DSEQ is handed to chip integration as a hard block of 184.302 x
 122.850 um, routed on M1 to M7, with its supplies on M8 and M9 straps that
-take bumps directly. ``make handoff`` writes every view into
+take bumps directly. A portrait derivative of 122.850 x 184.302 um, with the
+same function as metal revision 2, serves the portrait slot of the second
+adapter die; its section is at the end. ``make handoff`` writes every view into
 ``build/handoff`` from the final layout, and ``make signoff`` builds them as
 part of its run. The views are those of release 1.3.1, the metal revision 2
 ECO on the base of R16, and the figures below come from its run R17. One
@@ -237,3 +239,75 @@ carry no hold check between clocks into the flip-flops' functional D pins.
 The IDCODE manufacturer field is a placeholder. The value is built into the netlist, so replacing it at chip
 integration needs a rebuild of the block, or a metal-only ECO with spare
 cells like the one that set the version field to the metal revision.
+
+Portrait derivative
+-------------------
+
+Release 1.4 adds a second hard block for the portrait slot of the second
+adapter die: the same function, metal revision 2's, laid out anew in a 2:3
+outline of the same area (design plan, section Portrait derivative).
+``make portrait`` builds it in ``build/portrait`` and ``make
+portrait_handoff`` writes its views into ``build/portrait/handoff``, with the
+same files as the landscape block's (GDS, LEF, netlist, SPEF, and constraints
+and timing views for each grade). Its configurations are
+``signoff/lichen_dseq_portrait.toml`` (900 MHz) and
+``signoff/lichen_dseq_portrait_1ghz.toml`` (1.0 GHz); the figures below are
+those of its run R19.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Portrait derivative
+   * - outline
+     - die 122.850 x 184.302 um (22,642 um2, aspect 0.667), core 118.53 x 177.66 um from (2.16, 3.24) um
+   * - pins, north (M5)
+     - ``core_clk`` and ``core_rst_n`` at x 3.5 and 4.5 um, the northwest corner; ``cmd_*`` x 7.2 to 60.2 um; ``hdr_*`` x 62.7 to 119.6 um
+   * - pins, south (M5)
+     - ``desc_*`` x 15.2 to 60.3 um; ``cpl_*`` x 62.7 to 107.5 um
+   * - pins, east (M4)
+     - ring ports, then ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, y 144.2 to 179.1 um, above pipeline 1's macro column
+   * - pins, west (M4)
+     - ``scan_mode``, ``scan_en``, ``scan_in*``, ``scan_out*``, y 144.2 to 159.1 um, above pipeline 0's macro column
+   * - bumps
+     - two columns by four rows on the 50 um array from (25, 25) um: VDD at (25, 25), (75, 75), (25, 125), (75, 175) um; VSS at (75, 25), (25, 75), (75, 125), (25, 175) um; ``signoff/lichen_dseq_portrait.bumps.toml``
+   * - clock entry
+     - ``core_clk`` at the northwest corner of the north edge; the tree's top buffer beside the pin, 51 um from the nearest SRAM clock buffer
+   * - IDCODE
+     - 0x2D5E0001, STATUS[31:28] = 2 (revision 2's)
+   * - scan
+     - 16 chains of 790 to 797 flip-flops, 251 lockup latches (test description, section Portrait derivative)
+   * - spare cells
+     - 80 groups on a 7 by 11 grid, a whole group within 14.4 um of every row point
+
+.. list-table:: The derivative's timing, clock and power (R19)
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz
+     - 900 MHz
+   * - setup, worst mode at SS
+     - +51.8 ps
+     - +162.8 ps
+   * - hold at FF, worst mode (the block's smallest margin; leave 6 ps of it to flat timing at the top)
+     - +14.8 ps, so a flat top can spend at most 8.8 ps on its own uncertainty and derates on the block's paths
+     - +14.8 ps
+   * - ``core_clk`` insertion and skew over flip-flops and SRAMs
+     - 284.5 ps and 54.8 ps at SS, 179.1 ps and 38.8 ps at FF
+     - the same layout
+   * - power, sustained workload (cells), and MBIST run (cells)
+     - 43.60 mW (13.52 mW); 35.94 mW (5.86 mW)
+     - 39.20 mW (12.20 mW); 32.28 mW (5.28 mW)
+   * - static drop at the load (sign-off), VDD and VSS
+     - 1.62%, 0.94%
+     - 1.46%, 0.84%
+   * - static drop at 1.25 times the heavier load, VDD and VSS
+     - 2.32%, 1.41%: the bumps and package may take the remaining 0.68%
+     - 2.09%, 1.27%: the remaining 0.91%
+
+In the floorplan's estimate (``make portrait_floorplan_ir``, load spread
+evenly) the worst VDD drop lies at the foot of pipeline 1's column in the
+southeast, 40 um from the nearest VDD bump column; the place of the final
+layout's worst point was not read. Its VSS drop is lower than the landscape
+layout's (1.41% against 2.00% at 1.25 times the load at 1.0 GHz), with a VSS
+bump at (75, 25) um beside the completion macro.

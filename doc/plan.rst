@@ -827,3 +827,286 @@ and 2.23 mW, 30.1 mW in all, and 37.6 mW at 1.25 times. The IR scripts read
 them from the locked limits of the grade that they measure. Power and IR runs use
 copies of the macros' Liberty without power tables, made at build time, so
 that the macro load is exactly the specification's and not counted twice.
+
+Portrait derivative
+-------------------
+
+A second adapter die gives the sequencer a portrait slot of the same area,
+with its neighbours on other sides. Release 1.4 adds a new layout of the
+block in that slot, built from scratch and not by an ECO. Its function is
+metal revision 2's (IDCODE ``0x2D5E0001``, ``STATUS[31:28]`` = 2): it is
+synthesized from ``rtl/`` with ``eco/revision2.patch`` applied to a copy, the
+netlist that the ECO's layout is already compared with, and its bench is the
+bench with the same patch. Macros, clocks, modes, port names, resets, scan
+with a lockup latch at every domain and clock-gate branch crossing, MBIST,
+both speed grades from one layout closed at 1,000 ps, the spare groups and
+every target of the specification stay as in release 1.3.1. The outline is a
+setting of the flow (``FLOW_OUTLINE``, ``flow/outline_settings.tcl``): the
+same scripts place pins, macros, bumps, grid, spares and chains from the
+outline's edges, and the landscape layout is unchanged by it.
+
+Outline
+~~~~~~~
+
+The landscape outline turned by 90 degrees: core 118.53 by 177.82 um (the
+rows give 177.66 um), die 122.85 by 184.30 um, 22,642 um2 and aspect 0.667,
+with margins of 2.16 um west and east and 3.24 um south and north. The
+utilization is the parent's: 52.6% at the floorplan, with every flip-flop at
+its scan twin's area.
+
+::
+
+    north   core_clk (NW)  cmd_* (x 7 to 60 um)   hdr_* (x 63 to 120 um)
+    +-----------------------------------------------+
+    | scan_* | cmd and hdr skids, distributor        | ring_*, TAP
+    | (west, |                ring node, TAP, MBIST  | (east, y 144
+    | y 144  |                session registers      |  to 179 um)
+    | to 159)|                                       |
+    |--------+                              +--------|
+    | st0/bm0|  pipeline 0     pipeline 1   | st1/bm1|
+    | column |  logic          logic        | column |
+    | (MY)   |  R2T queue      status seq.  | (R0)   |
+    |        |  tx arbiter                  |        |
+    |        |  [R2T pair]   [completion]   |        |
+    +-----------------------------------------------+
+    south   desc_* (x 15 to 60 um)    cpl_* (x 63 to 108 um)
+
+Pins
+~~~~
+
+.. list-table:: Pins of the portrait outline (R19)
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Stretch
+     - Pins and pitch
+   * - north
+     - ``core_clk``, ``core_rst_n`` at the northwest corner; ``cmd_*``; ``hdr_*``
+     - M5
+     - x 3 to 5 um; 7 to 60 um; 63 to 120 um
+     - 262: 2, 130 at 0.41 um, 130 at 0.44 um
+   * - south
+     - ``desc_*`` on the west half, ``cpl_*`` on the east half, between the macro columns
+     - M5
+     - x 15 to 60 um; 63 to 108 um
+     - 196: 130 at 0.35 um, 66 at 0.68 um
+   * - east
+     - ring ports, then the TAP (``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``), above pipeline 1's column
+     - M4
+     - y 144 to 179 um
+     - 105 at 0.34 um
+   * - west
+     - ``scan_mode``, ``scan_en``, ``scan_in*``, ``scan_out*``, above pipeline 0's column
+     - M4
+     - y 144 to 159 um
+     - 34 at 0.44 um
+
+Every pin sits on a routing track, at two tracks (0.096 um) or more from its
+neighbours, and each bus keeps its bit order along its edge.
+
+Macros, channels and keep-outs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each pipeline's four macros stand in one column against its own edge, on the
+south edge, unrotated, their M4 pins facing the core: pipeline 0's column on
+the west edge mirrored (MY), pipeline 1's on the east edge in R0. From the
+south: the state pair (128x64, 33.6 um high), then the bitmap pair (64x64,
+28.0 um), with the 1 um halos between them, so that a column reaches 136 um.
+A column stands flush with the core edges: no bus passes it on its outer
+side, and a corridor there would hold rows too narrow for a spare group (the
+first trial left a row point 17.4 um from a whole group there). The two R2T
+macros face a 12 um channel between the columns (MY and R0), and the
+completion macro (256x64, R0) stands with its centre at x = 75 um, under the
+bump column there; all three stand 14 um above the south core edge, which
+leaves the ``desc_*`` and ``cpl_*`` port registers a band of 13 um below them
+(review item PD-1).
+
+.. list-table:: Macro placement (lower left corner, um)
+   :header-rows: 1
+
+   * - Macros
+     - Orientation
+     - x
+     - y
+   * - ``u_st0_lo``, ``u_st0_hi``, ``u_bm0_lo``, ``u_bm0_hi``
+     - MY
+     - 2.16
+     - 4.32, 41.04, 77.76, 108.00
+   * - ``u_st1_lo``, ``u_st1_hi``, ``u_bm1_lo``, ``u_bm1_hi``
+     - R0
+     - 112.05
+     - 4.32, 41.04, 77.76, 108.00
+   * - ``u_rt_lo``, ``u_rt_hi``
+     - MY, R0
+     - 25.92, 46.82
+     - 17.28
+   * - ``u_cring``
+     - R0
+     - 67.12
+     - 17.28
+
+Every macro has a hard keep-out of 1 um around it. Global placement fills a
+strip of 6 um beside each column's pins, and the R2T pair's channel, to 40%
+at most, so that the BIST multiplexers sit at the pins and hold buffers still
+find room; from detailed placement on these are soft. ``make
+portrait_floorplan_check`` holds the derivative to its own outline, pin
+edges, stretches and layers, macro edges, orientation and keep-outs, and to
+the chains; ``make portrait_floorplan_pin_test`` shows it failing on a copy
+of the floorplan with ``tdo`` moved to the west edge, on that pin alone.
+
+Bumps and power grid
+~~~~~~~~~~~~~~~~~~~~
+
+The bumps keep the 50 um array from (25, 25) um, now two columns by four
+rows: VDD at (25, 25), (75, 75), (25, 125) and (75, 175) um, VSS at (75, 25),
+(25, 75), (75, 125) and (25, 175) um, each fed over a 16 um pad on the M9
+straps (``signoff/lichen_dseq_portrait.bumps.toml``, written by ``make
+portrait_floorplan_ir``). The grid is the landscape's: M1 and M2 rails, M5
+and M6 straps at 5.4 um, M7 at 2.7 um, an M8 and M9 mesh at 6 um, and M5
+straps over each macro's M4 supply pins. Four VDD bumps carry the load, about
+19 mA each at 1.25 times the 1.0 GHz load.
+
+Clock tree
+~~~~~~~~~~
+
+``core_clk`` enters at the northwest corner, 153.6 um of spine from the
+core's centre, and the farthest macro clock pin (``u_st1_lo``, southeast) is
+about 272 um of Manhattan wire from the pin, as in the parent. The tree's
+top buffer stands at the pin, 51 um from the nearest SRAM clock buffer, so
+that no two strong clock buffers stand side by side.
+
+Spare cells
+~~~~~~~~~~~
+
+The grid of group centres turns with the outline: 7 by 11 cells of 16.93 by
+16.15 um over the core, 77 groups on it and 3 more where macros pushed
+groups off, 80 groups and 1,360 cells in all; the farthest row point lies
+14.4 um from a whole group.
+
+Budgets
+~~~~~~~
+
+The new wire lengths move five budgets. ``make budgets`` reads the first four
+on a final layout at each corner under the ``func`` constraints at 1,000 ps
+(``make portrait_budgets`` on the derivative), with the flow's extraction;
+sign-off checks the same paths with its own. Both columns come from the
+layouts of release 1.4's build: the landscape layout is R17's, unchanged.
+
+.. list-table:: Budgets that the outline moves, 1.0 GHz, SS (hold at FF)
+   :header-rows: 1
+
+   * - Budget
+     - Paper figure for the portrait
+     - Landscape (R17)
+     - Portrait (R19)
+   * - pin to port register: ``cmd_*``, ``hdr_*`` inputs (500 and 550 ps less uncertainty)
+     - pins and skids both at the north edge, wires of 10 to 50 um
+     - setup +81.0 and +123.3 ps; hold +17.5 and +17.0 ps
+     - setup +70.6 and +79.8 ps; hold +15.4 and +15.5 ps
+   * - port register to pin: ``desc_*``, ``cpl_*`` outputs (500 and 390 ps less uncertainty)
+     - registers in the 13 um band under the inner macros, south pins
+     - setup +131.2 and +116.5 ps
+     - setup +94.0 and +150.3 ps
+   * - the distributor to both pipelines
+     - about 60 um from the north middle to each pipeline's centre, as in the parent
+     - setup +204.6 ps to pipeline 0, +199.9 ps to pipeline 1
+     - setup +187.4 and +185.5 ps
+   * - the far corner's insertion (350 ps)
+     - the farthest macro clock pin about 272 um of wire from ``core_clk``
+     - 311.4 ps at ``u_bm1_lo`` (report of the tree: 295.9 ps over flip-flops and SRAM read clocks)
+     - 284.4 ps at ``u_bm0_hi``; 284.5 ps over flip-flops and SRAM read clocks
+   * - the port-register window, 5% of the period (50 ps at 1.0 GHz)
+     - port registers on the tree's mean arrival
+     - 712 registers within -13.8 to +9.8 ps of the flip-flops' mean at SS, -8.1 to +9.4 ps at FF
+     - within -14.7 to +11.8 ps at SS, -8.6 to +12.5 ps at FF
+   * - IR at 1.25 times the load (3% per rail)
+     - 4 VDD bumps, about 19 mA each; the east column's foot 40 um from the x = 75 um bumps
+     - 2.02% VDD, 2.00% VSS (``make ir_rails``)
+     - 2.32% VDD, 1.41% VSS (``make portrait_ir_rails``, R19)
+
+Each pin-to-register budget holds with margin at both grades, the distributor
+reaches both pipelines as before, insertion at the far corner stays under
+the specification's 350 ps, and the port registers stay well inside the
+window. The floorplan's own IR estimate (``make portrait_floorplan_ir``:
+56 mW spread evenly over the tap cells, macros at the locked loads) reads
+17.1 mV on VDD, 2.44% at 1.0 load and 3.05% at 1.25 times, over its bar of
+2.4%: the east column's foot stands 40 um from the nearest VDD bump column,
+against about 25 um for any macro of the landscape layout. The final
+layout's drop at 1.25 times the real load passes, with 0.68 points of the 3%
+left to the bumps and package, against 0.98 points in the landscape layout;
+the estimate's miss stays listed in the README.
+
+Trial placement and full layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run R18 judged the floorplan at placement and global route, and run R19 took
+it to GDS; the records give each trial. The columns first stood behind a
+2.16 um corridor on their outer sides like the landscape rows, and spare
+placement stopped: the corridor's rows, 1.16 um wide inside the halo, took no
+group. Flush with the edges, the placement and the global route had no
+overflow (the tightest tile at 112% of what detailed routing can fill, 0.5%
+of the die above 100%), setup +49.9 ps at SS and 2,447 hold buffers, 36%
+above the landscape layout's 1,803. Two causes were read from the paths. The
+repair after detailed routing started on one slew violation, a delay cell
+driving the read enable that two macros of a column share 30 um apart, and
+then padded 459 endpoints that met hold narrowly (453 buffers): slew is now
+repaired on the global routes after the hold repair. The SRAM clocks, hung
+one level above their leaf, came 20 ps after the flip-flops at SS, and
+macro inputs took 620 buffers: in the portrait outline each SRAM clock
+buffer hangs two levels above its leaf, which brought them within the
+flip-flops' range and the hold buffers to 1,986. The first release run of
+that layout then failed sign-off's ``electrical`` check on ``scan_out[5]``,
+which still shared its net with logic: since then every output port that
+shares its net with logic inputs after global routing gets a buffer of its
+own (two on the derivative, none on the landscape layout). The rest of the excess lies
+in register paths between gated branches: the columns spread each pipeline,
+the R2T queue and the transmit arbiter over 130 um of height, so their gated
+branches reach their flip-flops up to 15 ps apart. Clocking the skid
+registers one level earlier and larger clock-leaf clusters both broke the
+80 ps skew limit at SS and were not taken.
+
+Figures against the landscape layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Review item PD-2 holds the derivative's cell power at the 1.0 GHz workload,
+hold buffers and cell area within 3% of the landscape layout's figures of
+release 1.3.1 (R17), each measured by the same scripts, and hold at FF to at
+least +13.7 ps in every mode. ``make portrait_plan_figures`` reads both
+layouts' figures from the same build and prints them side by side.
+
+.. list-table:: The derivative's figures (R19) beside the landscape layout's (R17)
+   :header-rows: 1
+
+   * - Figure
+     - Landscape (R17)
+     - Bound
+     - Portrait (R19)
+     - Verdict
+   * - cell power, 1.0 GHz workload
+     - 13.11 mW
+     - 13.50 mW
+     - 13.52 mW
+     - missed by 0.02 mW; open (``portrait_cell_power``)
+   * - hold buffers
+     - 1,803
+     - 1,857
+     - 1,986
+     - missed; open (``portrait_hold_buffers``)
+   * - cell area
+     - 8,803.6 um2
+     - 9,067.7 um2
+     - 8,827.9 um2
+     - met
+   * - hold at FF, 1.0 GHz and 900 MHz
+     - +13.9 ps
+     - +13.7 ps
+     - +14.8 ps at both grades
+     - met
+
+The extra power is wire: the derivative's global route has 6% more wire
+than the landscape layout's, in the north-to-south data flow and in the columns' macro nets, which
+adds 0.18 mW in repair and port buffers, 0.11 mW in logic and 0.11 mW in the
+clock network (166 more tree buffers, since the taller gated groups split
+into smaller leaf clusters).

@@ -198,3 +198,30 @@ table give the paths, the diagnosis and the fix.
      - 0
      - 0 (deck, 203 of 247 windows over fifteen samples)
      - 8,804 um2
+   * - R18-a, R18-b, portrait floorplan trials
+     - bbdd330 and ``eco/revision2.patch``
+     - the portrait derivative at placement and global route (``runs/r18_portrait_place.rst``): columns behind a corridor stopped the spare placement; flush columns placed and routed globally with no overflow
+     - +49.9 ps after global route (-7.7 ps after placement, ideal clocks)
+     - 0
+     - +12.0 ps (flow, global route)
+     - 0.0996 (placement), 0 (global route)
+     - 
+     - 
+   * - R19-a to R19-g, portrait layout trials
+     - bbdd330 and ``eco/revision2.patch``
+     - full layouts of the derivative (``runs/r19_portrait.rst``): R19-c, R19-d and R19-g adopted; R19-b, R19-e and R19-f rejected for skew over 80 ps or more hold buffers; R19-d failed sign-off's electrical check on ``scan_out[5]`` in the first record run
+     - +44.9 to +55.2 ps (flow)
+     - 0
+     - +15.2 to +17.5 ps (flow)
+     - 0
+     - 0 (router)
+     - 8,794 to 9,003 um2
+   * - R19, the portrait derivative of release 1.4's candidate
+     - bbdd330 and ``eco/revision2.patch``
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone of 328d8d0: SIGNOFF PASS at 1.0 GHz and 900 MHz (28 checks each) and every own check; the landscape 1.0 GHz grade SIGNOFF PASS with R17's figures; the landscape 900 MHz run killed for memory; release bars not run; hold buffers and cell power open (``portrait_hold_buffers``, ``portrait_cell_power``)
+     - +51.8 ps at 1.0 GHz, +162.8 ps at 900 MHz
+     - 0
+     - +14.8 ps
+     - 0
+     - 0 (deck, 50 of 247 windows)
+     - 8,828 um2

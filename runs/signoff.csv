@@ -41,3 +41,45 @@ lichen_dseq_1ghz,setup_slack_ns,0.060082
 lichen_dseq_1ghz,synth_cells,44573
 lichen_dseq_1ghz,timed_endpoints,132970
 lichen_dseq_1ghz,wire_length_um,411813
+lichen_dseq_portrait,bench_desc_rate_pct,100
+lichen_dseq_portrait,bench_event_rate_pct,100
+lichen_dseq_portrait,bench_hdr_latency_cycles,8
+lichen_dseq_portrait,bench_mbist_from_ns,1777
+lichen_dseq_portrait,bench_mbist_to_ns,4590
+lichen_dseq_portrait,bench_workload_from_ns,898
+lichen_dseq_portrait,bench_workload_to_ns,11608
+lichen_dseq_portrait,cell_area_um2,8827.9
+lichen_dseq_portrait,core_area_um2,21058
+lichen_dseq_portrait,die_area_um2,22641.5
+lichen_dseq_portrait,die_aspect,0.666569
+lichen_dseq_portrait,excepted_endpoints,4288
+lichen_dseq_portrait,exceptions,23
+lichen_dseq_portrait,hold_slack_ns,0.014761
+lichen_dseq_portrait,max_delays_ns,11.111
+lichen_dseq_portrait,period_ns,1.111
+lichen_dseq_portrait,power_mw,39.198
+lichen_dseq_portrait,setup_slack_ns,0.162768
+lichen_dseq_portrait,synth_cells,44573
+lichen_dseq_portrait,timed_endpoints,132973
+lichen_dseq_portrait,wire_length_um,436308
+lichen_dseq_portrait_1ghz,bench_desc_rate_pct,100
+lichen_dseq_portrait_1ghz,bench_event_rate_pct,100
+lichen_dseq_portrait_1ghz,bench_hdr_latency_cycles,8
+lichen_dseq_portrait_1ghz,bench_mbist_from_ns,1696
+lichen_dseq_portrait_1ghz,bench_mbist_to_ns,4228
+lichen_dseq_portrait_1ghz,bench_workload_from_ns,854
+lichen_dseq_portrait_1ghz,bench_workload_to_ns,10593
+lichen_dseq_portrait_1ghz,cell_area_um2,8827.9
+lichen_dseq_portrait_1ghz,core_area_um2,21058
+lichen_dseq_portrait_1ghz,die_area_um2,22641.5
+lichen_dseq_portrait_1ghz,die_aspect,0.666569
+lichen_dseq_portrait_1ghz,excepted_endpoints,4288
+lichen_dseq_portrait_1ghz,exceptions,23
+lichen_dseq_portrait_1ghz,hold_slack_ns,0.014761
+lichen_dseq_portrait_1ghz,max_delays_ns,11
+lichen_dseq_portrait_1ghz,period_ns,1
+lichen_dseq_portrait_1ghz,power_mw,43.5985
+lichen_dseq_portrait_1ghz,setup_slack_ns,0.051768
+lichen_dseq_portrait_1ghz,synth_cells,44573
+lichen_dseq_portrait_1ghz,timed_endpoints,132973
+lichen_dseq_portrait_1ghz,wire_length_um,436308
