@@ -5,9 +5,11 @@ module dseq_distributor (
   input cmd_in_valid,
   output cmd_in_ready,
   input [127:0] cmd_in_data,
+  input [1:0] cmd_in_count,
   input hdr_in_valid,
   output hdr_in_ready,
   input [127:0] hdr_in_data,
+  input [1:0] hdr_in_count,
   output p0_ev_valid,
   output [151:0] p0_ev_data,
   output p1_ev_valid,
@@ -54,24 +56,50 @@ module dseq_distributor (
   wire cmd_reserved_clear = (cmd_in_data[63:38] == 26'd0) & (cmd_in_data[127:88] == 40'd0);
   wire cmd_moves_data = ((cmd_op == OP_READ) | (cmd_op == OP_WRITE)) & cmd_reserved_clear;
 
-  // arbitration on one pipeline, header first and the command in the next cycle
-  reg cmd_turn;
+  // arbitration on one pipeline in the order of the port transfers. For each
+  // word of the header buffer, head and tail, hdr_before counts the words of
+  // the command buffer that the command port took at an earlier edge. A header
+  // taken at the same edge as a command counts it as later, so it goes first.
+  reg [1:0] hdr_before_head;
+  reg [1:0] hdr_before_tail;
 
   wire hdr_pipe = hdr_in_data[4];
   wire cmd_pipe = cmd_in_data[0];
   wire same_pipe = hdr_pipe == cmd_pipe;
   wire cmd_room = cmd_abort | ~cpl_outstanding[8];
+  wire cmd_first = cmd_in_valid & (hdr_before_head != 2'd0);
   wire hdr_wants = hdr_in_valid & (hdr_pipe ? p1_open : p0_open);
   wire cmd_wants = cmd_in_valid & (cmd_pipe ? p1_open : p0_open) & cmd_room;
-  wire hdr_go = hdr_wants & ~(cmd_turn & cmd_wants & same_pipe);
-  wire cmd_go = cmd_wants & ~(hdr_go & same_pipe);
+  // a command that waits only for completion room, which the peer rules
+  // never let happen, lets later headers of its pipeline pass
+  wire hdr_go = hdr_wants & ~(same_pipe & cmd_first & cmd_room);
+  wire cmd_go = cmd_wants & ~(same_pipe & hdr_in_valid & ~cmd_first);
   wire cmd_stamp = cmd_go & ~cmd_abort;
 
+  // order of the buffered words after this edge
+  wire [1:0] head_before_left = hdr_before_head - {1'b0, cmd_go & (hdr_before_head != 2'd0)};
+  wire [1:0] tail_before_left = hdr_before_tail - {1'b0, cmd_go & (hdr_before_tail != 2'd0)};
+  wire [1:0] entering_before = cmd_in_count - {1'b0, cmd_go};
+  wire head_from_tail = (hdr_in_count == 2'd2) & hdr_go;
+  wire head_from_port = (hdr_in_count == 2'd0) | ((hdr_in_count == 2'd1) & hdr_go);
+  wire tail_kept = (hdr_in_count == 2'd2) & ~hdr_go;
+
   always @(posedge clk) begin
-    if (rst)
-      cmd_turn <= 1'b0;
-    else
-      cmd_turn <= cmd_wants & hdr_go & same_pipe;
+    if (rst) begin
+      hdr_before_head <= 2'd0;
+      hdr_before_tail <= 2'd0;
+    end else begin
+      if (head_from_tail)
+        hdr_before_head <= tail_before_left;
+      else if (head_from_port)
+        hdr_before_head <= entering_before;
+      else
+        hdr_before_head <= head_before_left;
+      if (tail_kept)
+        hdr_before_tail <= tail_before_left;
+      else
+        hdr_before_tail <= entering_before;
+    end
   end
 
   assign hdr_in_ready = hdr_go;

@@ -130,6 +130,7 @@ module dseq_ring_node (
   wire        access_enable;
   wire        access_clk;
   wire        core_error;
+  reg  [4:0]  access_node;
   reg  [7:0]  access_addr;
   reg         access_write;
   reg  [31:0] access_data;
@@ -147,6 +148,7 @@ module dseq_ring_node (
 
   always @(posedge access_clk) begin
     if (take) begin
+      access_node <= in_node;
       access_addr <= ring_in_data[39:32];
       access_write <= (in_op == OP_WRITE);
       access_data <= ring_in_data[31:0];
@@ -193,7 +195,7 @@ module dseq_ring_node (
     else if (ring_in_valid)
       out_data <= ring_in_data;
     else
-      out_data <= {OP_ANSWER, answer_error, node_id, access_addr, access_data};
+      out_data <= {OP_ANSWER, answer_error, access_node, access_addr, access_data};
   end
 
   assign ring_out_valid = out_valid;

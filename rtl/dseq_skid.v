@@ -9,7 +9,8 @@ module dseq_skid (
   input [127:0] in_data,
   output out_valid,
   input out_ready,
-  output [127:0] out_data
+  output [127:0] out_data,
+  output [1:0] out_count
 );
 
   reg [1:0] count;
@@ -21,6 +22,7 @@ module dseq_skid (
 
   assign out_valid = count != 2'd0;
   assign out_data = head;
+  assign out_count = count;
 
   // occupancy and registered ready
   wire [1:0] count_next = count + {1'b0, push} - {1'b0, pop};

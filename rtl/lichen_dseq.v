@@ -90,9 +90,11 @@ module lichen_dseq (
     wire cmd_in_valid;
     wire cmd_in_ready;
     wire [127:0] cmd_in_data;
+    wire [1:0] cmd_in_count;
     wire hdr_in_valid;
     wire hdr_in_ready;
     wire [127:0] hdr_in_data;
+    wire [1:0] hdr_in_count;
     // pipeline 0
     wire p0_ev_valid;
     wire [151:0] p0_ev_data;
@@ -179,7 +181,8 @@ module lichen_dseq (
         .in_data(cmd_data),
         .out_valid(cmd_in_valid),
         .out_ready(cmd_in_ready),
-        .out_data(cmd_in_data)
+        .out_data(cmd_in_data),
+        .out_count(cmd_in_count)
     );
 
     dseq_skid u_hdr_skid (
@@ -193,7 +196,8 @@ module lichen_dseq (
         .in_data(hdr_data),
         .out_valid(hdr_in_valid),
         .out_ready(hdr_in_ready),
-        .out_data(hdr_in_data)
+        .out_data(hdr_in_data),
+        .out_count(hdr_in_count)
     );
 
     // distributor
@@ -204,9 +208,11 @@ module lichen_dseq (
         .cmd_in_valid(cmd_in_valid),
         .cmd_in_ready(cmd_in_ready),
         .cmd_in_data(cmd_in_data),
+        .cmd_in_count(cmd_in_count),
         .hdr_in_valid(hdr_in_valid),
         .hdr_in_ready(hdr_in_ready),
         .hdr_in_data(hdr_in_data),
+        .hdr_in_count(hdr_in_count),
         .p0_ev_valid(p0_ev_valid),
         .p0_ev_data(p0_ev_data),
         .p1_ev_valid(p1_ev_valid),
