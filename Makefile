@@ -106,7 +106,8 @@ vt_share:
 # base and of the ECO, the spare cells of both and their reach, the ECO
 # stage's refusal and its stale-name test, the scan chains with shift and
 # capture, the test document, the chain trace's failure on a bypassed lockup, Vt share and utilization of the ECO, the
-# hold buffers, and the timing of every path through a lockup latch in shift
+# hold buffers, the timing of every path through a lockup latch in shift, and the
+# tester's window for scan_en and the reset pins with its failing test
 own_checks: eco
 	$(MAKE) layout_report REPORT_STAGE=final
 	$(MAKE) layout_report REPORT_STAGE=eco
@@ -121,6 +122,8 @@ own_checks: eco
 	$(MAKE) vt_share
 	$(MAKE) hold_buffers
 	$(MAKE) latch_paths
+	$(MAKE) test_window
+	$(MAKE) test_window_test
 
 # spare cells from placement to the base's final layout, and to the ECO's
 SPARE_LEF = $(LAYOUT_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef
@@ -292,8 +295,8 @@ portrait: eco_synth views
 # The project's own checks on the derivative: floorplan and its failing copy,
 # clock insertion and skew at both corners, the spare cells and their reach,
 # the chain trace with its failing copy, shift and capture simulation, the
-# test document's section, Vt share, the hold buffers and the lockup latches'
-# paths, all on its final layout.
+# test document's section, Vt share, the hold buffers, the lockup latches'
+# paths and the tester's window with its failing test, all on its final layout.
 portrait_checks:
 	$(MAKE) --no-print-directory portrait_floorplan_check
 	$(MAKE) --no-print-directory portrait_floorplan_pin_test
@@ -307,6 +310,8 @@ portrait_checks:
 	$(MAKE) --no-print-directory portrait_vt_share
 	$(MAKE) --no-print-directory portrait_hold_buffers
 	$(MAKE) --no-print-directory portrait_latch_paths
+	$(MAKE) --no-print-directory portrait_test_window
+	$(MAKE) --no-print-directory portrait_test_window_test
 
 # the derivative's figures of review item PD-2 beside the landscape layout's
 portrait_plan_figures:

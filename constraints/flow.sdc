@@ -27,12 +27,13 @@ set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_
 # MBIST done and the status bits it qualifies, asynchronous
 set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck] $core_period
 
-# scan_mode and scan_en are static in every mode and settle long before the tester pulses a clock,
-# so they start on the core clock, with a bound of half the 10 ns scan period in place of the setup check.
+# scan_mode is static in every mode, and the tester changes scan_en only from 1 ns to 5 ns after a
+# rising edge of the 10 ns test cycle, so both start on the core clock with a bound of the 5 ns left
+# in place of the setup check and no hold check. make test_window times that window on the layout.
 set_input_delay 0 -clock core_clk [get_ports {scan_mode scan_en}]
-# static test controls, bounded
+# test controls, bounded
 set_max_delay -ignore_clock_latency -from [get_ports {scan_mode scan_en}] 5000
-# static test controls, no hold check
+# test controls, no hold check
 set_false_path -hold -from [get_ports {scan_mode scan_en}]
 
 if { [info exists ::clock_tree_built] && $::clock_tree_built } {

@@ -82,7 +82,7 @@ Ports
      - 1
    * - ``scan_en``
      - in
-     - 1
+     - 1, changed from 1 ns to 5 ns after a rising edge
      - 0
    * - ``scan_in[15:0]``
      - in
@@ -99,7 +99,7 @@ Ports
    * - ``core_rst_n``, ``ring_rst_n``
      - in
      - don't care
-     - test data
+     - test data, changed from 1 ns to 5 ns after a rising edge
    * - ``trst_n``
      - in
      - don't care
@@ -122,9 +122,14 @@ the table below, true or complemented as its ``scan_out`` column gives. A
 full load or unload takes 798 cycles, 7.98 us at 100 MHz, set by the longest
 shift count.
 
-To capture, set ``scan_en`` to 0, give one pulse on one of the three clocks
-while the other two stay low, and set ``scan_en`` back to 1 before the next
-edge. A pattern captures on one clock; patterns for ``core_clk``, ``ring_clk``
+To capture, set ``scan_en`` to 0 after the last shift edge, give one pulse on
+one of the three clocks while the other two stay low, and set ``scan_en`` back
+to 1 after the capture edge. ``scan_en``, ``core_rst_n`` and ``ring_rst_n``
+may change only from 1 ns to 5 ns after a rising edge of the test cycle, and
+``scan_mode`` is set to 1 before the first shift edge and held. The modes of
+the constraints fix ``scan_en`` and take hold off the reset pins on that
+ground, and ``make test_window`` times all three against the window on the
+final layout at SS and FF, with ``scan_en`` free. A pattern captures on one clock; patterns for ``core_clk``, ``ring_clk``
 and ``tck`` are applied in turn. Because the launching flip-flops of a path
 between two clocks hold their loaded values while the other clock captures,
 such paths never race, and the capture, shift and layout constraints take
