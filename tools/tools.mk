@@ -190,7 +190,7 @@ LAYOUT_CTS_TCL = flow/cts_pre.tcl flow/cts_post.tcl $(LAYOUT_SDC_FILES)
 LAYOUT_ROUTE_TCL = flow/route_pre.tcl flow/route_post.tcl
 LAYOUT_FINAL_TCL = flow/final_pre.tcl
 
-.PHONY: layout_netlist floorplan place cts grt route final floorplan_ir ir_rails floorplan_check floorplan_pin_test placed_check budgets \
+.PHONY: layout_netlist floorplan place cts grt route final floorplan_ir ir_rails floorplan_check floorplan_pin_test placed_check budgets test_window test_window_test \
 	layout_picture layout_report latch_paths
 
 # the netlist and constraints read into the database; synthesis is run by its own target, never from here
@@ -330,6 +330,32 @@ latch_paths:
 			|| { tail -3 $(LAYOUT_DIR)/latch_paths_$$corner.log; exit 1; }; \
 		grep '^latch' $(LAYOUT_DIR)/latch_paths_$$corner.log; \
 	done
+
+# scan_en and the reset pins timed against the tester's window of 1 to 5 ns
+# after a rising edge, on the final layout at each corner; the failing test
+# lets the tester change them up to 2 ns before the edge
+test_window:
+	for corner in $(REPORT_CORNERS); do \
+		libs="$(SLOW_CELL_LIBS) $(MACRO_LIBS)"; [ $$corner = fast ] && libs="$(FAST_CELL_LIBS) $(MACRO_LIBS)"; \
+		REPORT_DB=$(FINAL_RESULTS)/6_final.odb REPORT_STAGE=$(FINAL_STAGE) REPORT_CORNER=$$corner \
+		REPORT_SDC=$(abspath constraints/test_window.sdc) LIB_FILES="$$libs" REPORT_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+		REPORT_RCX=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+		$(LAYPNR) -threads 4 -exit scripts/test_window.tcl > $(LAYOUT_DIR)/test_window_$$corner.log 2>&1; \
+		status=$$?; grep '^window' $(LAYOUT_DIR)/test_window_$$corner.log; \
+		[ $$status -eq 0 ] || { tail -3 $(LAYOUT_DIR)/test_window_$$corner.log; exit 1; }; \
+	done
+
+test_window_test:
+	libs="$(FAST_CELL_LIBS) $(MACRO_LIBS)"; \
+	TEST_WINDOW_FROM_PS=-2000 REPORT_DB=$(FINAL_RESULTS)/6_final.odb REPORT_STAGE=$(FINAL_STAGE) REPORT_CORNER=fast \
+	REPORT_SDC=$(abspath constraints/test_window.sdc) LIB_FILES="$$libs" REPORT_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	REPORT_RCX=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	$(LAYPNR) -threads 4 -exit scripts/test_window.tcl > $(LAYOUT_DIR)/test_window_early.log 2>&1; \
+	status=$$?; grep '^window' $(LAYOUT_DIR)/test_window_early.log; \
+	if [ $$status -eq 0 ]; then echo "test window test: the check passed a change 2 ns before the edge"; exit 1; fi; \
+	grep -q '^window: FAIL scan_en misses hold' $(LAYOUT_DIR)/test_window_early.log \
+		&& ! grep -q '^window: FAIL .* setup' $(LAYOUT_DIR)/test_window_early.log \
+		&& echo "test window test: the check fails on scan_en's hold alone"
 
 # the budgets that the outline's wire lengths move, on the final layout at
 # each corner under the func constraints at the core period
