@@ -5,10 +5,12 @@ module dseq_distributor (
   input cmd_in_valid,
   output cmd_in_ready,
   input [127:0] cmd_in_data,
+  input [127:0] cmd_in_next_data,
   input [1:0] cmd_in_count,
   input hdr_in_valid,
   output hdr_in_ready,
   input [127:0] hdr_in_data,
+  input [127:0] hdr_in_next_data,
   input [1:0] hdr_in_count,
   output p0_ev_valid,
   output [151:0] p0_ev_data,
@@ -60,20 +62,30 @@ module dseq_distributor (
   // word of the header buffer, head and tail, hdr_before counts the words of
   // the command buffer that the command port took at an earlier edge. A header
   // taken at the same edge as a command counts it as later, so it goes first.
+  // A word waits for any older word of its pipeline in either buffer, also one
+  // queued behind the other pipeline's word.
   reg [1:0] hdr_before_head;
   reg [1:0] hdr_before_tail;
 
   wire hdr_pipe = hdr_in_data[4];
   wire cmd_pipe = cmd_in_data[0];
+  wire hdr_next_pipe = hdr_in_next_data[4];
+  wire cmd_next_pipe = cmd_in_next_data[0];
+  wire cmd_next_abort = cmd_in_next_data[34:32] == OP_ABORT;
   wire same_pipe = hdr_pipe == cmd_pipe;
-  wire cmd_room = cmd_abort | ~cpl_outstanding[8];
-  wire cmd_first = cmd_in_valid & (hdr_before_head != 2'd0);
+  wire cpl_room = ~cpl_outstanding[8];
+  wire cmd_room = cmd_abort | cpl_room;
   wire hdr_wants = hdr_in_valid & (hdr_pipe ? p1_open : p0_open);
   wire cmd_wants = cmd_in_valid & (cmd_pipe ? p1_open : p0_open) & cmd_room;
+
   // a command that waits only for completion room, which the peer rules
   // never let happen, lets later headers of its pipeline pass
-  wire hdr_go = hdr_wants & ~(same_pipe & cmd_first & cmd_room);
-  wire cmd_go = cmd_wants & ~(same_pipe & hdr_in_valid & ~cmd_first);
+  wire hdr_after_cmd = (hdr_before_head != 2'd0) & same_pipe & cmd_room;
+  wire hdr_after_next_cmd = (hdr_before_head == 2'd2) & (cmd_next_pipe == hdr_pipe) & (cmd_next_abort | cpl_room);
+  wire cmd_after_hdr = hdr_in_valid & (hdr_before_head == 2'd0) & same_pipe;
+  wire cmd_after_next_hdr = (hdr_in_count == 2'd2) & (hdr_before_tail == 2'd0) & (hdr_next_pipe == cmd_pipe);
+  wire hdr_go = hdr_wants & ~hdr_after_cmd & ~hdr_after_next_cmd;
+  wire cmd_go = cmd_wants & ~cmd_after_hdr & ~cmd_after_next_hdr;
   wire cmd_stamp = cmd_go & ~cmd_abort;
 
   // order of the buffered words after this edge

@@ -10,6 +10,7 @@ module dseq_skid (
   output out_valid,
   input out_ready,
   output [127:0] out_data,
+  output [127:0] out_next_data,
   output [1:0] out_count
 );
 
@@ -22,6 +23,7 @@ module dseq_skid (
 
   assign out_valid = count != 2'd0;
   assign out_data = head;
+  assign out_next_data = tail;
   assign out_count = count;
 
   // occupancy and registered ready

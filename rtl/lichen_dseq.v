@@ -90,10 +90,12 @@ module lichen_dseq (
     wire cmd_in_valid;
     wire cmd_in_ready;
     wire [127:0] cmd_in_data;
+    wire [127:0] cmd_in_next_data;
     wire [1:0] cmd_in_count;
     wire hdr_in_valid;
     wire hdr_in_ready;
     wire [127:0] hdr_in_data;
+    wire [127:0] hdr_in_next_data;
     wire [1:0] hdr_in_count;
     // pipeline 0
     wire p0_ev_valid;
@@ -182,6 +184,7 @@ module lichen_dseq (
         .out_valid(cmd_in_valid),
         .out_ready(cmd_in_ready),
         .out_data(cmd_in_data),
+        .out_next_data(cmd_in_next_data),
         .out_count(cmd_in_count)
     );
 
@@ -197,6 +200,7 @@ module lichen_dseq (
         .out_valid(hdr_in_valid),
         .out_ready(hdr_in_ready),
         .out_data(hdr_in_data),
+        .out_next_data(hdr_in_next_data),
         .out_count(hdr_in_count)
     );
 
@@ -208,10 +212,12 @@ module lichen_dseq (
         .cmd_in_valid(cmd_in_valid),
         .cmd_in_ready(cmd_in_ready),
         .cmd_in_data(cmd_in_data),
+        .cmd_in_next_data(cmd_in_next_data),
         .cmd_in_count(cmd_in_count),
         .hdr_in_valid(hdr_in_valid),
         .hdr_in_ready(hdr_in_ready),
         .hdr_in_data(hdr_in_data),
+        .hdr_in_next_data(hdr_in_next_data),
         .hdr_in_count(hdr_in_count),
         .p0_ev_valid(p0_ev_valid),
         .p0_ev_data(p0_ev_data),
