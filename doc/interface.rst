@@ -162,8 +162,9 @@ the task by all 32 bits of the Initiator Task Tag, so headers of an earlier
 task on the same tag are dropped.
 
 Every command except an abort produces exactly one completion, in the order in
-which the commands were accepted. The command takes the next sequence number,
-and its completion carries it.
+which the commands were accepted. Each such command takes the next sequence
+number, and its completion carries it. An abort takes no sequence number.
+After a core reset the first command takes sequence number 0.
 
 .. list-table:: Command outcome
    :header-rows: 1
@@ -185,10 +186,20 @@ and its completion carries it.
 
 A read or write task takes one of the 64 bitmap slots of its pipeline and
 returns it when it ends. A no-data task takes none. The distributor judges
-whether a slot is free when it admits the command. A slot comes back 6 cycles
-after the event that ends its task, or that refuses a command that held it, is
-admitted, so a command admitted within those cycles while all 64 slots are in
-use is completed BUSY.
+whether a slot is free when it admits the command. A read or write command
+whose reserved fields are 0 takes a free slot when it is admitted. If it is
+then refused because its tag is active or its session is not enabled, the slot
+comes back 6 cycles later. A slot also comes back 6 cycles after the event that
+ends its task is admitted, so a command admitted within those cycles while all
+64 slots are in use is completed BUSY.
+
+At most 256 completions are outstanding, counted from the admission of a
+command to the transfer of its completion on ``cpl_data``. A command other
+than an abort that finds 256 outstanding waits, and it can be admitted from the
+second rising edge after the next completion transfer. The peer rules never
+lead to this wait, because a new task's tag has no outstanding completion.
+While such a command waits, headers of its pipeline that were taken after it
+can be admitted ahead of it.
 
 Headers
 -------
@@ -246,7 +257,7 @@ task's pipeline.
 
    * - Check
      - Outcome on failure
-   * - ``type`` is 0, 1 or 2 and every reserved bit is 0
+   * - ``type`` is 0, 1 or 2 and every reserved bit is 0, counting bit 2 and bits 67:52 of a Data-In or SCSI Response as reserved
      - dropped, ``hdr_bad``
    * - the tag is active
      - dropped, ``hdr_idle``
@@ -266,9 +277,8 @@ R2T
 A new R2T (``recovery`` 0) is in range when ``length`` is at least 1,
 ``offset + length`` is at most ``edtl``, ``length`` is at most the session's
 MaxBurstLength, and the burst has at most ``BITMAP_W`` PDUs, that is
-``ceil(length / T) <= BITMAP_W``. It opens the task's burst: the burst's offset
-and length are stored, bits 0 to ``ceil(length / T) - 1`` of the task's bitmap
-are set and every other bit is cleared. A new R2T replaces an open burst,
+``ceil(length / T) <= BITMAP_W``. It opens the task's burst, whose offset and
+length are stored. A new R2T replaces an open burst,
 because with MaxOutstandingR2T=1 the target sends it only after the previous
 burst is done. The burst is handed to the segmenter.
 
@@ -347,8 +357,13 @@ are dropped as duplicates.
 A task ends by its SCSI Response, by an abort, or by a PROTOCOL error. At its
 end the tag becomes idle, its bitmap slot is freed, its completion is posted in
 its turn, and every R2T range and SNACK of the tag still queued inside the
-block is discarded, however long the transmit stream has been stalled.
-Descriptors and SNACKs already on ``desc_data`` at that edge are sent.
+block is discarded, however long the transmit stream has been stalled. The end
+takes effect at the fifth rising edge after the event that ends the task is
+admitted. Descriptors and SNACKs already on ``desc_data`` at that edge are
+sent. With no back-pressure and no other event ahead of it, the event is
+admitted at the first edge after its transfer. A word of the task can
+then still be offered on ``desc_data`` for the first time up to 6 cycles after
+the transfer of the event that ends it, and none later.
 
 Peer rules
 ~~~~~~~~~~
@@ -456,17 +471,28 @@ new completions further ahead wait in their queues.
 Throughput and latency
 ----------------------
 
-With ``desc_ready`` and ``cpl_ready`` high and the ring idle:
+Events of one pipeline are admitted in the order in which the ports took
+them, and of a command and a header taken at one edge the header goes first.
+This holds in every condition except the wait for completion room under
+Commands, which the peer rules never lead to. With ``desc_ready`` and ``cpl_ready`` high and the ring
+idle:
 
 - Each pipeline accepts one event a cycle. Events go to pipeline ``tag[0]``, so
   a command and a header of opposite tag parity are accepted in one cycle. Two
-  events for one pipeline take two cycles: the header goes first, and a command
-  that has waited once goes ahead of the next header, so neither stream can
-  hold the other off.
+  events for one pipeline take two cycles, and neither stream can hold the
+  other off.
 - The segmenter sends one Data-Out descriptor a cycle while R2T ranges are
   queued.
 - A header yields its descriptor or SNACK on ``desc_data`` at most 10 cycles
   after its transfer, with no other traffic.
+
+An event is admitted only when its pipeline has room in its R2T, SNACK and
+completion queues. While ``desc_ready`` or ``cpl_ready`` is low, or while the
+completion ring drains, any event, aborts included, can therefore wait inside
+the block for any number of cycles. Its outcome, and its effect on STATUS and
+the counters, follow its admission and not its transfer. The command and
+header inputs each hold two words, shared by both pipelines, and a word that
+waits holds back the words behind it on its input.
 
 Register ring
 -------------
@@ -492,13 +518,17 @@ unless it answers it.
      - ``data``
 
 An enumerate packet sets the node's ID to its ``node`` field and leaves with
-``node`` plus 1; until the first one after a ring reset the node answers
-nothing. A read or write whose ``node`` equals the node's ID is taken off the
-ring, and an answer (``op`` 3, same node and address, ``data`` the read value or
-the written value) leaves in its place. The ``error`` bit is set on an answer to
-an unmapped address, to a write of a read-only register, and to any access
-while the core is in reset or MBIST has been started. Other packets pass
-unchanged.
+``node`` plus 1, modulo 32. Until the first enumerate after a ring reset the
+node answers nothing. A read or write whose ``node`` equals the node's ID is
+taken off the ring, and an answer (``op`` 3, the request's node and address,
+``data`` the read value or the written value) leaves in its place. The answer
+carries the request's node also when an enumerate passes while the access is in
+flight. The ``error`` bit of a read or write request is ignored. The ``error``
+bit is set on an answer to an unmapped address, to a write of a read-only
+register, and to any access while the core is in reset or MBIST has been
+started. An answer with the error bit set carries ``data`` 0 for a read and the
+written value for a write. STATUS bits 0 and 1 therefore read 1 and 0 in every
+answer without error. Other packets pass unchanged.
 
 Only one access is in flight on the whole ring: the master waits for each
 answer before it sends the next read or write. An answer waits while a packet
@@ -523,11 +553,11 @@ access takes up to 16 ring cycles.
    * - 0x10 + 2s
      - ``SESSION_s_LEN``
      - RW
-     - bits 4:0 log2 of ``T`` (9 to 20), bits 12:8 log2 of ``I`` (9 to 20), bit 31 enable
+     - bits 4:0 log2 of ``T`` (9 to 20), bits 12:8 log2 of ``I`` (9 to 20), bit 31 enable, other bits read 0
    * - 0x11 + 2s
      - ``SESSION_s_BURST``
      - RW
-     - bits 19:0 MaxBurstLength in bytes
+     - bits 19:0 MaxBurstLength in bytes, other bits read 0
    * - 0x20 + 8p + c
      - counter ``c`` of pipeline ``p``
      - RW
@@ -549,13 +579,13 @@ access takes up to 16 ring cycles.
    * - 31:28
      - ``REVISION``, the metal revision, 2 in releases 1.1 and later, and in the portrait derivative
 
-The other bits of STATUS read 0. ``REVISION`` and the version field of IDCODE
-carry the same metal revision, and both change only by a metal-only ECO. The
-base layout, metal revision 1, reads IDCODE 0x1D5E0001 and 0 in bits 31:28 of
-STATUS. The portrait derivative of release 1.4 is built from revision 2's
-RTL, so it reads revision 2's values, IDCODE 0x2D5E0001 and 2 in bits 31:28
-of STATUS, like the landscape layout's metal revision 2; its own metal
-changes would count on from there.
+The other bits of STATUS read 0. From metal revision 2 on, ``REVISION`` and
+the version field of IDCODE carry the same metal revision, and both change only
+by a metal-only ECO. The base layout, metal revision 1, predates the field. It
+reads IDCODE 0x1D5E0001 and 0 in bits 31:28 of STATUS. The portrait derivative
+of release 1.4 is built from revision 2's RTL, so it reads revision 2's
+values, IDCODE 0x2D5E0001 and 2 in bits 31:28 of STATUS, like the landscape
+layout's metal revision 2; its own metal changes would count on from there.
 
 Counters, ``c`` from 0: ``hdr_bad``, ``hdr_idle``, ``hdr_stale``, ``hdr_range``,
 ``dup``, ``window``, ``abort_miss``, ``busy``. Session registers reset to 0
@@ -573,12 +603,14 @@ Test access port
 ----------------
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register and has no
-boundary-scan register. Every register shifts least significant bit first,
-from ``tdi`` into its top bit and out of bit 0 on ``tdo``. ``tdo`` changes on
-the falling edge of ``tck``. It carries bit 0 of the shifting register in
-Shift-IR and Shift-DR and is driven to 0 in every other state, as it has no
-output enable. Update-IR and Update-DR take effect at the rising edge of
-``tck`` that leaves the Update state.
+boundary-scan register, with one difference from the standard. Update-IR and
+Update-DR take effect at the rising edge of ``tck`` that leaves the Update
+state, where the standard updates at the falling edge of ``tck`` in that state.
+This delays ``start`` by half a ``tck`` cycle and cannot be seen at ``tdo``.
+Every register shifts least significant bit first, from ``tdi`` into its top
+bit and out of bit 0 on ``tdo``. ``tdo`` changes on the falling edge of
+``tck``. It carries bit 0 of the shifting register in Shift-IR and Shift-DR and
+is driven to 0 in every other state, as it has no output enable.
 
 .. list-table:: Instructions
    :header-rows: 1
@@ -793,9 +825,9 @@ two-flop synchronizer and a registered tree. Count the rising edges of
 edge 1. Words transferred at edges 1 to 3 are lost with the reset. From edge
 4 on, ``cmd_ready``, ``hdr_ready``, ``desc_valid`` and ``cpl_valid`` are low,
 so no transfer happens on any core stream, until the reset ends. Count again
-from the first edge at which ``core_rst_n`` is sampled high as edge 1: the
-four signals stay low through edge 4, and the first transfer can happen at
-edge 5. After that, the first cycle with ready high accepts a word. A core
+from the first edge at which ``core_rst_n`` is sampled high as edge 1. The
+four signals stay low through edge 4, and ``cmd_ready`` and ``hdr_ready`` are
+high at edge 5, where the first transfer can happen. A core
 reset does not change the ring node or the TAP. A ring access in progress
 during a core reset is answered with an error. The ring node learns that the
 core is out of reset through a synchronizer, so an access that arrives in the
@@ -803,11 +835,13 @@ first 4 ``ring_clk`` cycles after the core reset ends may still be answered
 with an error.
 
 A ring reset alone loses the node's ID and any access in progress, and changes
-nothing in the core. ``ring_rst_n`` passes a two-flop synchronizer, so the node
-takes packets again from the fourth rising edge of ``ring_clk`` after
-``ring_rst_n`` rises; a packet that arrives earlier is lost. A write that had already been handed to the core is either
-done in full or not done. ``ring_out_valid`` is low from the third rising edge of ``ring_clk`` after
-``ring_rst_n`` falls until the reset ends.
+nothing in the core. A write that had already been handed to the core is
+either done in full or not done. ``ring_out_valid`` is driven low at the third
+rising edge of ``ring_clk`` after ``ring_rst_n`` falls and stays low until the
+reset ends. ``ring_rst_n`` passes a two-flop synchronizer. Counting the rising
+edges of ``ring_clk`` from the first one at which ``ring_rst_n`` is sampled
+high as edge 1, the node takes packets again from edge 3, and a packet that
+arrives at edge 1 or 2 is lost.
 
 ``trst_n`` resets the TAP at once, also with ``tck`` stopped, and sets
 ``tdo`` to 0. Its release passes a two-flop synchronizer on ``tck``, so the
