@@ -58,6 +58,7 @@
       "+test=reads",
       "+test=writes",
       "+test=abort",
+      "+test=order",
       "+test=slots",
       "+test=ring",
       "+test=resets",

@@ -281,3 +281,31 @@ before any layout.
      - serious
      - Every figure takes the same rule against the same base: the landscape layout's measured figure at the release that the derivative derives from (release 1.3.1, R17), within 3%: cell power at the 1.0 GHz workload at most 13.50 mW (13.11 mW), hold buffers at most 1,857 (1,803), cell area at most 9,067.7 um2 (8,803.6 um2); and hold at FF at least +13.7 ps in every mode at both grades. These are the project's figures, not locked limits.
      - ``make portrait_plan_figures`` in ``make signoff``, which reads each figure of the derivative and of the landscape layout from the same build by the same scripts and prints them side by side; records R18 and R19
+
+Release 1.3.2 repairs release 1.3.1 on a new layout. The cases below were
+raised against release 1.3.1 at its ports and in its constraints.
+
+.. list-table:: Review for release 1.3.2
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RP-1
+     - The distributor recomputed a one-cycle command turn in every cycle. While credits kept a pipeline closed (R2T table, SNACK queues or completion queue full), the turn was lost, and when the pipeline reopened the header at the head of its buffer went first, whatever order the ports had taken the words in. A command taken before its task's first header was admitted after it, the header was dropped as ``hdr_idle``, and the task stayed active for good, which stops every later completion. An abort could pass a Data-In or a Response taken before it, which then counted as idle or ended ABORTED.
+     - serious
+     - Each buffered header counts the buffered commands taken before it, and each front word waits for any older word of its pipeline in either buffer, also one queued behind the other pipeline's word. Of a command and a header taken at one edge the header goes first. A command that waits only for completion room, which the peer rules never allow, lets later headers pass. The specification's Throughput and latency and Commands sections state the rule.
+     - ``test=order`` (eleven cases, nine of which fail on release 1.3.1's RTL, and the two cases of a word queued behind the other pipeline's word, which also failed on a first version of the fix); ``test=random +seed=1`` and ``+seed=2`` with first headers from the cycle after their command and the output streams stopped (both fail on release 1.3.1's RTL); sign-off of the new layout at both grades (R20, R21)
+   * - RP-2
+     - The ring node built its answer from its current node ID, so an enumerate that passed while an access was in flight gave the answer the new ID, and a master that matches answers by node and address waited for ever.
+     - minor
+     - The request's node is kept with its address when the access is taken, and the answer carries it.
+     - ``test=ring`` (an enumerate 1 to 5 ring cycles after a read, and once behind passing packets; all six fail on release 1.3.1's RTL)
+   * - RP-3
+     - The flow cut the hold of ``scan_en`` as static and the reset constraints cut the reset pins' hold in capture, and the capture crossing waiver said the tester held the reset pins static. The test document had ``scan_en`` change around every capture pulse and made the reset pins test data, so neither was timed against the capture edge.
+     - minor
+     - The test document gives the tester's window: ``scan_en``, ``core_rst_n`` and ``ring_rst_n`` change only from 1 ns to 5 ns after a rising edge of the 10 ns test cycle, with ``scan_mode`` held. The exceptions' reasons and the waiver say so.
+     - ``make test_window``, which times the three pins against the window with ``scan_en`` free at SS and FF on the final layouts, and ``make test_window_test``, which requires it to fail when the window opens 2 ns before the edge; both in ``make signoff``

@@ -3,9 +3,9 @@ package dseq_ref_model;
   localparam int BITMAP_W = 128;
   localparam int TASK_SLOTS = 64;
 
-  // cycles that a command and a header of one tag are kept apart, so that
-  // their order inside the block is the order at the ports
-  localparam int HAZARD_GAP = 32;
+  // cycles kept between a ring write to a session and any event of that
+  // session, so that the values each event uses are known
+  localparam int SESSION_GAP = 32;
 
   localparam bit [2:0] OP_NODATA = 3'd0;
   localparam bit [2:0] OP_READ = 3'd1;
@@ -265,13 +265,7 @@ package dseq_ref_model;
     bit [127:0] closed_allow[bit [31:0]];
     bit closed_has_allow[bit [31:0]];
 
-    longint last_cmd_cycle[256];
-    longint last_hdr_cycle[256];
     longint session_write_end[8];
-
-    // set by directed cases that send a header in the cycle after its command,
-    // with both streams otherwise idle, so that the command reaches its pipeline first
-    bit header_follows_command;
 
     int errors;
     bit silent;
@@ -292,8 +286,7 @@ package dseq_ref_model;
       for (int t = 0; t < 256; t++) begin
         tasks[t].active = 0;
         tasks[t].held = 0;
-        last_cmd_cycle[t] = -1000;
-        last_hdr_cycle[t] = -1000;
+        tasks[t].seq = -1;
       end
       for (int p = 0; p < 2; p++) begin
         slots_used[p] = 0;
@@ -308,7 +301,6 @@ package dseq_ref_model;
       next_seq = 0;
       posted_seq = 0;
       mbist_locked = 0;
-      header_follows_command = 0;
       ranges.delete();
       snacks.delete();
       completions.delete();
@@ -395,23 +387,11 @@ package dseq_ref_model;
         counter[a[3]][a[2:0]] = 0;
     endfunction
 
-    // stimulus order checks: a command and a header of one tag, or an event and a
-    // session write, that come too close can take either order inside the block
-    function void hazard_command(bit [7:0] tag, longint cycle, int session);
-      if (cycle - last_hdr_cycle[tag] < HAZARD_GAP)
-        fail($sformatf("stimulus hazard at cycle %0d: command for tag %0d %0d cycles after a header", cycle,
-                       tag, cycle - last_hdr_cycle[tag]));
-      if (cycle - session_write_end[session] < HAZARD_GAP)
-        fail($sformatf("stimulus hazard at cycle %0d: command close to a write of session %0d", cycle, session));
-    endfunction
-
-    function void hazard_header(bit [7:0] tag, longint cycle);
-      if (cycle - last_cmd_cycle[tag] < HAZARD_GAP && !(header_follows_command && cycle > last_cmd_cycle[tag]))
-        fail($sformatf("stimulus hazard at cycle %0d: header for tag %0d %0d cycles after a command", cycle,
-                       tag, cycle - last_cmd_cycle[tag]));
-      if (tasks[tag].active && cycle - session_write_end[tasks[tag].session] < HAZARD_GAP)
-        fail($sformatf("stimulus hazard at cycle %0d: header close to a write of session %0d", cycle,
-                       tasks[tag].session));
+    // an event that comes too close to a write of its session may use either
+    // value, so the stimulus avoids it
+    function void session_hazard(string what, int session, longint cycle);
+      if (cycle - session_write_end[session] < SESSION_GAP)
+        fail($sformatf("stimulus hazard at cycle %0d: %s close to a write of session %0d", cycle, what, session));
     endfunction
 
     // a task ends: its completion is known, its queued work may be dropped
@@ -452,10 +432,8 @@ package dseq_ref_model;
       int p = tag[0];
 
       commands_seen++;
-      if (itt_high != FILLER_ITT_HIGH) begin
-        hazard_command(tag, cycle, session);
-        last_cmd_cycle[tag] = cycle;
-      end
+      if (itt_high != FILLER_ITT_HIGH)
+        session_hazard("command", session, cycle);
 
       if (op == OP_ABORT) begin
         if (tasks[tag].active && tasks[tag].itt_high == itt_high)
@@ -546,8 +524,8 @@ package dseq_ref_model;
         count(p, CNT_HDR_BAD);
         return;
       end
-      hazard_header(tag, cycle);
-      last_hdr_cycle[tag] = cycle;
+      if (tasks[tag].active)
+        session_hazard("header", tasks[tag].session, cycle);
 
       if (!tasks[tag].active) begin
         count(p, CNT_HDR_IDLE);

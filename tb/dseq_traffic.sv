@@ -5,6 +5,11 @@ package dseq_traffic;
   localparam int LIVE = 1;
   localparam int ENDED = 2;
 
+  // Paced traffic keeps a command and a header of one tag this many cycles
+  // apart. Any distance is legal, but the workload and MBIST runs keep it,
+  // because sign-off power reads their activity.
+  localparam int TAG_SPACING = 32;
+
   // the host's and the target's view of one task
   class host_task;
     int state;
@@ -72,6 +77,16 @@ package dseq_traffic;
     int tasks_started;
     int next_rr[2];
 
+    // close headers: a task's first header may follow its command from the
+    // next cycle on, and an abort or a repeated command may follow a header at once
+    bit close_headers = 0;
+    int close_next_cycle_pct = 40;
+    int close_delay_max = 40;
+
+    // transfer cycles of each tag
+    longint command_cycle[256];
+    longint header_cycle[256];
+
     function new(dseq_model m, int unsigned seed);
       model = m;
       rng = new(seed);
@@ -82,10 +97,16 @@ package dseq_traffic;
         tasks[t].state = FREE;
       end
       sessions.push_back(0);
+      for (int t = 0; t < 256; t++) begin
+        command_cycle[t] = -1000;
+        header_cycle[t] = -1000;
+      end
     endfunction
 
     function void reset();
       for (int t = 0; t < 256; t++) begin
+        command_cycle[t] = -1000;
+        header_cycle[t] = -1000;
         tasks[t].state = FREE;
         tasks[t].cmd_presented = 0;
         tasks[t].hdr_presented = 0;
@@ -115,8 +136,8 @@ package dseq_traffic;
         if (n++ < limit)
           s = {s, $sformatf("\n    tag %0d state %0d op %0d itt_high %h cmdp %b hdrp %b resp %b r2t %b pend %0d late %b due %0d pdus %0d last_cmd %0d last_hdr %0d",
                             t, h.state, h.op, h.itt_high, h.cmd_presented, h.hdr_presented, h.resp_sent, h.r2t_pending,
-                            h.pending.size(), h.late_valid, h.due - now, h.pdus, model.last_cmd_cycle[t] - now,
-                            model.last_hdr_cycle[t] - now)};
+                            h.pending.size(), h.late_valid, h.due - now, h.pdus, command_cycle[t] - now,
+                            header_cycle[t] - now)};
       end
       return s;
     endfunction
@@ -141,7 +162,7 @@ package dseq_traffic;
         host_task h = tasks[t];
         if (h.state != ENDED || h.hdr_presented || h.cmd_presented || h.late_valid)
           continue;
-        if (now - model.last_hdr_cycle[t] > HAZARD_GAP + 2 && now - model.last_cmd_cycle[t] > HAZARD_GAP + 2)
+        if (now - header_cycle[t] > TAG_SPACING + 2 && now - command_cycle[t] > TAG_SPACING + 2)
           h.state = FREE;
       end
     endfunction
@@ -177,7 +198,7 @@ package dseq_traffic;
       h.protocol_error = 0;
       h.late_valid = 0;
       h.pending.delete();
-      h.due = now + HAZARD_GAP + 2 + response_delay;
+      h.due = close_headers ? -1 : now + TAG_SPACING + 2 + response_delay;
       if (kind < pct_short) begin
         h.op = OP_NODATA;
         h.edtl = 0;
@@ -244,7 +265,7 @@ package dseq_traffic;
       if (rng.chance(abort_pct)) begin
         for (int t = p; t < 256; t += 2)
           if (tasks[t].state == LIVE && !tasks[t].hdr_presented && !tasks[t].cmd_presented &&
-              now - model.last_hdr_cycle[t] > HAZARD_GAP + 2)
+              (close_headers || now - header_cycle[t] > TAG_SPACING + 2))
             candidates.push_back(t);
         if (candidates.size() > 0) begin
           h = tasks[candidates[rng.below(candidates.size())]];
@@ -286,7 +307,7 @@ package dseq_traffic;
           return 0;
         w[34:32] = OP_ABORT;
         w[31:8] = FILLER_ITT_HIGH;
-        if (tasks[tag].state == LIVE && rng.chance(50) && now - model.last_hdr_cycle[tag] > HAZARD_GAP + 2 &&
+        if (tasks[tag].state == LIVE && rng.chance(50) && (close_headers || now - header_cycle[tag] > TAG_SPACING + 2) &&
             !tasks[tag].hdr_presented && model.tasks[tag].active && model.tasks[tag].itt_high == tasks[tag].itt_high) begin
           // a second command on an active tag
           w[34:32] = OP_READ;
@@ -339,7 +360,9 @@ package dseq_traffic;
     function bit eligible(host_task h, longint now);
       if (h.state == FREE || h.hdr_presented || h.cmd_presented)
         return 0;
-      if (now - model.last_cmd_cycle[h.tag] <= HAZARD_GAP + 1 || now < h.due)
+      if (!close_headers && now - command_cycle[h.tag] <= TAG_SPACING + 1)
+        return 0;
+      if (h.due < 0 || now < h.due)
         return 0;
       if (h.state == ENDED)
         return h.late_valid;
@@ -476,6 +499,10 @@ package dseq_traffic;
       bit [7:0] tag = w[7:0];
       if (w[31:8] == FILLER_ITT_HIGH)
         return;
+      command_cycle[tag] = now;
+      // the first header of a task waits for its command's transfer
+      if (tasks[tag].cmd_presented && tasks[tag].state == LIVE && tasks[tag].due < 0)
+        tasks[tag].due = now + (rng.chance(close_next_cycle_pct) ? 0 : rng.below(close_delay_max + 1));
       if (tasks[tag].cmd_presented) begin
         tasks[tag].cmd_presented = 0;
         if (tasks[tag].state == LIVE && w[34:32] == OP_ABORT)
@@ -486,6 +513,8 @@ package dseq_traffic;
     function void header_sent(bit [127:0] w, longint now);
       bit [7:0] tag = w[11:4];
       host_task h = tasks[tag];
+      if (model.header_reserved_ok(w))
+        header_cycle[tag] = now;
       if (!h.hdr_presented)
         return;
       h.hdr_presented = 0;

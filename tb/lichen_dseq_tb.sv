@@ -136,6 +136,9 @@ module lichen_dseq_tb;
   int edges_since_fall = 0;
   bit expect_locked = 1'b0;
   longint lock_check_from = 0;
+  // from the rise of the MBIST start bit, the lock may take a waiting valid
+  // output low before its transfer
+  bit lock_may_drop = 1'b0;
 
   // stream stimulus
   bit [127:0] cmd_queue[$];
@@ -156,6 +159,9 @@ module lichen_dseq_tb;
 
   // what the last edge did
   longint last_cmd_fire = 0;
+  longint last_hdr_fire = 0;
+  longint headers_taken = 0;
+  bit cmd_fire_hdr_stalled = 1'b0;
   longint last_cpl_fire = 0;
   longint reset_release_cycle = 0;
 
@@ -191,6 +197,40 @@ module lichen_dseq_tb;
 
   function automatic bit xfer_ok();
     return checking && !expect_locked;
+  endfunction
+
+  // how close each task's first header came to its command
+  longint command_taken[256];
+  bit [23:0] command_itt_high[256];
+  bit first_header_waits[256];
+  longint header_stalled_at = -1;
+  int first_headers = 0;
+  int first_next_cycle = 0;
+  int first_close = 0;
+  int first_close_stalled = 0;
+
+  function automatic void note_command(bit [127:0] w);
+    if (w[34:32] == OP_ABORT || w[31:8] == FILLER_ITT_HIGH)
+      return;
+    command_taken[w[7:0]] = cycle;
+    command_itt_high[w[7:0]] = w[31:8];
+    first_header_waits[w[7:0]] = 1'b1;
+  endfunction
+
+  function automatic void note_header(bit [127:0] w);
+    bit [7:0] tag = w[11:4];
+    longint distance = cycle - command_taken[tag];
+    if (!first_header_waits[tag] || w[35:12] != command_itt_high[tag])
+      return;
+    first_header_waits[tag] = 1'b0;
+    first_headers++;
+    if (distance == 1)
+      first_next_cycle++;
+    if (distance <= 8) begin
+      first_close++;
+      if (header_stalled_at > command_taken[tag])
+        first_close_stalled++;
+    end
   endfunction
 
   // core-side stimulus and checks
@@ -259,10 +299,10 @@ module lichen_dseq_tb;
         fail($sformatf("cycle %0d: unknown ready or valid out of reset: cmd_ready %b hdr_ready %b desc_valid %b cpl_valid %b",
                        cycle, cmd_ready, hdr_ready, desc_valid, cpl_valid));
 
-      if (desc_pending && (desc_valid !== 1'b1 || desc_data !== desc_pending_word))
+      if (desc_pending && !lock_may_drop && (desc_valid !== 1'b1 || desc_data !== desc_pending_word))
         fail($sformatf("cycle %0d: desc_valid or desc_data changed before the transfer (held %s)", cycle,
                        desc_text(desc_pending_word)));
-      if (cpl_pending && (cpl_valid !== 1'b1 || cpl_data !== cpl_pending_word))
+      if (cpl_pending && !lock_may_drop && (cpl_valid !== 1'b1 || cpl_data !== cpl_pending_word))
         fail($sformatf("cycle %0d: cpl_valid or cpl_data changed before the transfer (held %s)", cycle,
                        cpl_text(cpl_pending_word)));
       desc_pending = desc_valid === 1'b1 && desc_ready !== 1'b1;
@@ -292,6 +332,9 @@ module lichen_dseq_tb;
       if (hdr_x) begin
         model.header(hdr_data, cycle);
         gen.header_sent(hdr_data, cycle);
+        last_hdr_fire = cycle;
+        headers_taken = headers_taken + 1;
+        note_header(hdr_data);
         if (log_headers) begin
           hdr_log.push_back(hdr_data);
           hdr_log_cycle.push_back(cycle);
@@ -301,7 +344,11 @@ module lichen_dseq_tb;
         model.command(cmd_data, cycle);
         gen.command_sent(cmd_data, cycle);
         last_cmd_fire = cycle;
+        cmd_fire_hdr_stalled = hdr_valid === 1'b1 && hdr_ready !== 1'b1;
+        note_command(cmd_data);
       end
+      if (hdr_valid === 1'b1 && hdr_ready !== 1'b1)
+        header_stalled_at = cycle;
       if (log_desc) begin
         if (desc_ready !== 1'b1)
           desc_low_cycles = desc_low_cycles + 1;
@@ -407,6 +454,8 @@ module lichen_dseq_tb;
   int ring_edges_since_fall = 0;
   bit ring_checking = 1'b0;
   longint free_after_passing = -1;
+  longint access_ring_cycle = 0;
+  longint answer_ring_cycle = 0;
 
   always @(posedge ring_clk) begin
     bit quiet;
@@ -457,6 +506,7 @@ module lichen_dseq_tb;
                              ring_cycle - free_after_passing));
             answer_seen = 1'b1;
             answer_packet = p;
+            answer_ring_cycle = ring_cycle;
             access_in_flight = 1'b0;
             free_after_passing = -1;
           end
@@ -479,6 +529,7 @@ module lichen_dseq_tb;
           end
         access_in_flight = node_enumerated && p[44:40] == node_id;
         access_packet = p;
+        access_ring_cycle = ring_cycle;
         ring_accesses_driven++;
       end
       ring_in_valid <= 1'b1;
@@ -671,6 +722,7 @@ module lichen_dseq_tb;
         cmd_queue.delete();
         hdr_queue.delete();
         expect_locked = 1'b0;
+        lock_may_drop = 1'b0;
         flush_streams = 1'b1;
       end
     join_none
@@ -812,11 +864,11 @@ module lichen_dseq_tb;
     end
     if (n >= limit)
       fail($sformatf("cycle %0d: outputs still missing after %0d cycles%s", cycle, limit, model.missing_text()));
-    cycles(HAZARD_GAP + 8);
+    cycles(SESSION_GAP + 8);
   endtask
 
   task automatic wait_gap();
-    cycles(HAZARD_GAP + 2);
+    cycles(SESSION_GAP + 2);
   endtask
 
   bit [23:0] itt_next = 24'h000001;
@@ -850,12 +902,10 @@ module lichen_dseq_tb;
     log_headers = 1'b1;
     hdr_log.delete();
     hdr_log_cycle.delete();
-    model.header_follows_command = 1'b1;
     send_cmd(command);
     @(posedge core_clk);
     send_hdr(header);
     wait_sent();
-    model.header_follows_command = 1'b0;
     log_headers = 1'b0;
     if (hdr_log.size() != 1 || hdr_log_cycle[0] != last_cmd_fire + 1)
       fail($sformatf("cycle %0d: header not taken in the cycle after its command, so the case was not run", cycle));
@@ -2148,6 +2198,9 @@ module lichen_dseq_tb;
       fail("the answer behind passing packets never left");
     free_after_passing = -1;
 
+    // an enumerate passes while an answer waits
+    answer_across_enumerate();
+
     // a new ID; the old one is no longer answered
     enumerate(5'd12);
     @(negedge ring_clk);
@@ -2164,6 +2217,74 @@ module lichen_dseq_tb;
     end
     wait_quiet(80000);
     check_registers();
+  endtask
+
+  // A read of STATUS for node 8 enters, and an enumerate with node 25 follows it 1 to 5 ring
+  // cycles later, before the answer has left. Last, passing packets after the enumerate hold the
+  // answer back by up to 8 cycles. The answer keeps the node and address of its request.
+  task automatic read_across_enumerate(input int delay, input int passing, output longint latency);
+    bit [31:0] data;
+    bit error;
+    bit answered;
+
+    enumerate(5'd8);
+    free_after_passing = -1;
+    fork
+      ring_access(1'b0, 8'h01, 32'h0, data, error, answered, 60);
+      begin
+        wait (ring_tx.size() > 0);
+        repeat (delay) @(negedge ring_clk);
+        ring_tx.push_back(make_ring(2'd0, 1'b0, 5'd25, 8'h00, 32'h0));
+        ring_tx_access.push_back(1'b0);
+        for (int i = 0; i < passing; i++) begin
+          ring_tx.push_back(make_ring(2'd3, 1'b0, 5'(26 + i % 4), 8'(i), rng.next()));
+          ring_tx_access.push_back(1'b0);
+        end
+        if (passing > 0) begin
+          wait (ring_tx.size() == 0);
+          @(negedge ring_clk);
+          free_after_passing = ring_cycle + 3;
+        end
+      end
+    join
+    latency = answered ? answer_ring_cycle - access_ring_cycle : -1;
+    if (!answered)
+      fail($sformatf("read of STATUS with an enumerate %0d ring cycles behind it got no answer", delay));
+    else if (error || data != model.reg_read(8'h01) || answer_packet[44:40] != 5'd8 || answer_packet[39:32] != 8'h01)
+      fail($sformatf("read of STATUS with an enumerate %0d ring cycles behind it: answer %h, expected node 8, address 01, data %h",
+                     delay, answer_packet, model.reg_read(8'h01)));
+    if (node_id != 5'd25)
+      fail($sformatf("the enumerate %0d ring cycles behind a read did not set the node's ID to 25", delay));
+    if (passing > 0 && free_after_passing != -1)
+      fail("the answer behind an enumerate and passing packets never left");
+    free_after_passing = -1;
+  endtask
+
+  task automatic answer_across_enumerate();
+    longint latency;
+    longint shortest = 1000;
+    longint longest = 0;
+    string seen = "";
+
+    for (int delay = 1; delay <= 5; delay++) begin
+      read_across_enumerate(delay, 0, latency);
+      seen = {seen, $sformatf(" %0d", latency)};
+      if (latency < shortest)
+        shortest = latency;
+      if (latency > longest)
+        longest = latency;
+    end
+    read_across_enumerate(2, int'(shortest) + 2, latency);
+    $display("answers across an enumerate left after%s ring cycles, and %0d behind passing packets", seen, latency);
+    if (shortest >= 0 && latency >= 0) begin
+      if (latency <= longest)
+        fail($sformatf("the passing packets did not hold the answer back (%0d ring cycles, %0d without them)", latency,
+                       longest));
+      else if (latency > shortest + 8)
+        fail($sformatf("the answer behind passing packets left %0d ring cycles after its request, more than 8 after %0d",
+                       latency, shortest));
+    end
+    enumerate(5'd7);
   endtask
 
   // resets alone and together, in traffic and across a ring access
@@ -2412,6 +2533,7 @@ module lichen_dseq_tb;
     int run_cycles;
 
     mbist_start_bit(1'b1);
+    lock_may_drop = 1'b1;
     started = cycle;
     start_time = $realtime;
     cycles(8);
@@ -2497,6 +2619,523 @@ module lichen_dseq_tb;
     check_registers();
   endtask
 
+  // order of the events of one pipeline while its credits hold it up
+
+  string case_name;
+  int case_errors;
+
+  // Each case starts from a core reset, so that a case that fails leaves no
+  // task or queued completion to the cases after it.
+  task automatic order_case_start(input string name);
+    desc_hold_low = 1'b0;
+    cpl_hold_low = 1'b0;
+    core_reset();
+    wait_ready(64);
+    session_setup(0, 9, 9, 20'hFFFFF);
+    wait_gap();
+    log_outputs = 1'b1;
+    cpl_log.delete();
+    snack_log.delete();
+    log_headers = 1'b1;
+    hdr_log.delete();
+    hdr_log_cycle.delete();
+    case_name = name;
+    case_errors = model.errors + bench_errors;
+  endtask
+
+  task automatic order_case_end();
+    int errors;
+    desc_hold_low = 1'b0;
+    cpl_hold_low = 1'b0;
+    log_headers = 1'b0;
+    wait_quiet();
+    check_registers();
+    errors = model.errors + bench_errors - case_errors;
+    $display("order, %s: %s", case_name, errors == 0 ? "pass" : $sformatf("FAIL with %0d errors", errors));
+  endtask
+
+  function automatic task_id_t new_task_id(input bit [7:0] tag);
+    task_id_t t;
+    t.tag = tag;
+    t.itt_high = fresh_itt_high();
+    return t;
+  endfunction
+
+  function automatic bit [127:0] no_data_command(task_id_t t);
+    return make_command(t.tag, t.itt_high, OP_NODATA, 3'd0, 24'd0);
+  endfunction
+
+  function automatic bit [127:0] abort_command(task_id_t t);
+    return make_command(t.tag, t.itt_high, OP_ABORT, 3'd0, 24'd0);
+  endfunction
+
+  task automatic expect_completion(input task_id_t t, input bit [2:0] code, input bit [7:0] status);
+    foreach (cpl_log[i])
+      if (cpl_log[i][7:0] == t.tag && cpl_log[i][31:8] == t.itt_high) begin
+        if (cpl_log[i][34:32] != code || cpl_log[i][42:35] != status)
+          fail($sformatf("%s: tag %0d completed %s with status %h, expected %s with status %h", case_name, t.tag,
+                         code_name(cpl_log[i][34:32]), cpl_log[i][42:35], code_name(code), status));
+        return;
+      end
+    fail($sformatf("%s: no completion for tag %0d, expected %s with status %h", case_name, t.tag, code_name(code),
+                   status));
+  endtask
+
+  // A header waits with hdr_ready low for 16 cycles. The last two headers
+  // taken then fill the header buffer, and the first of them, at its head,
+  // must belong to the pipeline under test.
+  task automatic wait_header_stall(input bit pipe);
+    int held = 0;
+    int n = 0;
+    while (held < 16 && n < 4000) begin
+      @(posedge core_clk);
+      n++;
+      held = (hdr_valid === 1'b1 && hdr_ready === 1'b0) ? held + 1 : 0;
+    end
+    if (held < 16)
+      fail($sformatf("cycle %0d: %s: the header stream never stalled, so the case was not run", cycle, case_name));
+    else if (hdr_log.size() < 2 || hdr_log[hdr_log.size() - 2][4] != pipe)
+      fail($sformatf("cycle %0d: %s: the header stream stalled on the other pipeline, so the case was not run", cycle,
+                     case_name));
+  endtask
+
+  task automatic wait_commands_taken();
+    int n = 0;
+    while ((cmd_queue.size() > 0 || cmd_valid === 1'b1) && n < 400) begin
+      @(posedge core_clk);
+      n++;
+    end
+    if (n >= 400)
+      fail($sformatf("cycle %0d: %s: command not taken", cycle, case_name));
+  endtask
+
+  // hdr_ready stays low, so the header buffer is full and its pipeline closed
+  task automatic expect_header_buffer_full(input string when, input int n = 10);
+    repeat (n) begin
+      @(posedge core_clk);
+      if (hdr_ready !== 1'b0) begin
+        fail($sformatf("cycle %0d: %s: hdr_ready rose %s, so the case was not run", cycle, case_name, when));
+        return;
+      end
+    end
+  endtask
+
+  // Headers one at a time, each once the one before has been taken, until
+  // hdr_ready stays low with no header offered. The last two taken then wait in
+  // the header buffer.
+  task automatic fill_header_buffer(input bit [127:0] words[$], output int used);
+    used = 0;
+    while (used < words.size() && hdr_ready !== 1'b0) begin
+      @(negedge core_clk);
+      send_hdr(words[used]);
+      used++;
+      wait_sent(200);
+      cycles(6);
+    end
+    if (hdr_ready !== 1'b0)
+      fail($sformatf("cycle %0d: %s: the header buffer never filled, so the case was not run", cycle, case_name));
+    expect_header_buffer_full("after the buffer filled");
+  endtask
+
+  // desc_ready high for exactly n cycles
+  task automatic pulse_desc_ready(input int n);
+    @(negedge core_clk);
+    desc_hold_low = 1'b0;
+    repeat (n) @(negedge core_clk);
+    desc_hold_low = 1'b1;
+  endtask
+
+  task automatic wait_header_ready();
+    int n = 0;
+    while (hdr_ready !== 1'b1 && n < 100) begin
+      @(posedge core_clk);
+      n++;
+    end
+    if (hdr_ready !== 1'b1)
+      fail($sformatf("cycle %0d: %s: hdr_ready stayed low after a pulse of desc_ready", cycle, case_name));
+    cycles(8);
+  endtask
+
+  // eight reads of one pipeline whose Data-Ins each leave a gap, so that each makes a SNACK
+  task automatic gap_reads(input bit pipe, output task_id_t reads[8], output bit [127:0] words[$]);
+    for (int i = 0; i < 8; i++)
+      start_task(reads[i], 8'(2 * i + pipe), OP_READ, 300 * 512);
+    wait_sent();
+    wait_gap();
+    words.delete();
+    for (int k = 0; k < 64; k++)
+      words.push_back(data_in(reads[k % 8], 2 * (k / 8) + 1, 512));
+  endtask
+
+  task automatic end_reads(input task_id_t reads[8]);
+    for (int i = 0; i < 8; i++)
+      send_hdr(resp(reads[i]));
+  endtask
+
+  // A command and its Response are taken while the header stream stalls on
+  // the same pipeline, and the Response must find the task that the command opened.
+  task automatic order_behind_stall(input task_id_t n);
+    longint taken_before;
+    longint command_cycle;
+
+    wait_header_stall(n.tag[0]);
+    taken_before = headers_taken;
+    send_cmd(no_data_command(n));
+    wait_commands_taken();
+    command_cycle = last_cmd_fire;
+    if (!cmd_fire_hdr_stalled || headers_taken != taken_before)
+      fail($sformatf("cycle %0d: %s: the command was taken while the header stream moved, so the case was not run",
+                     cycle, case_name));
+    send_hdr(resp(n, 0, 8'h5A));
+    cycles(30);
+    if (headers_taken != taken_before)
+      fail($sformatf("cycle %0d: %s: headers moved while the pipeline should be closed, so the case was not run",
+                     cycle, case_name));
+    hdr_log.delete();
+    hdr_log_cycle.delete();
+    desc_hold_low = 1'b0;
+    wait_sent();
+    if (hdr_log.size() == 0 || hdr_log[hdr_log.size() - 1] != resp(n, 0, 8'h5A) ||
+        hdr_log_cycle[hdr_log.size() - 1] <= command_cycle)
+      fail($sformatf("%s: the Response was not the last header, taken after its command", case_name));
+  endtask
+
+  // (a) pipeline 1 held by a full R2T table
+  task automatic order_r2t_table();
+    task_id_t w;
+    task_id_t n = new_task_id(8'd239);
+
+    order_case_start("command and Response while the R2T table is full");
+    start_task(w, 8'd153, OP_WRITE, 24'hFFFFFF);
+    wait_sent();
+    wait_gap();
+    desc_hold_low = 1'b1;
+    for (int i = 0; i < 90; i++)
+      send_hdr(make_r2t(itt_of(w), 32'h5300 + i, 24'(1024 * i), 24'd1024, 1'b0));
+    order_behind_stall(n);
+    wait_quiet();
+    send_hdr(resp(w));
+    wait_quiet();
+    expect_completion(n, CODE_GOOD, 8'h5A);
+    order_case_end();
+  endtask
+
+  // (b) pipeline 1 held by a full SNACK queue, pipeline 0's full too, so that the two take turns
+  task automatic order_snack_queue();
+    task_id_t r0;
+    task_id_t r1;
+    task_id_t n = new_task_id(8'd239);
+
+    order_case_start("command and Response while the SNACK queue is full");
+    start_task(r1, 8'd141, OP_READ, 300 * 512);
+    start_task(r0, 8'd140, OP_READ, 300 * 512);
+    wait_sent();
+    wait_gap();
+    desc_hold_low = 1'b1;
+    for (int k = 0; k < 60; k++) begin
+      send_hdr(data_in(r1, 2 * k + 1, 512));
+      send_hdr(data_in(r0, 2 * k + 1, 512));
+    end
+    order_behind_stall(n);
+    send_hdr(resp(r0));
+    send_hdr(resp(r1));
+    wait_quiet();
+    expect_completion(n, CODE_GOOD, 8'h5A);
+    order_case_end();
+  endtask
+
+  // (c) Pipeline 1 is held by its full completion queue while the completion
+  // ring drains, with desc_ready and cpl_ready high throughout. With exactly as
+  // many Responses as the pipeline's credits, the header buffer is empty when the
+  // command and its Response arrive, and one more header shows that they wait.
+  task automatic order_completion_queue(input int responses, input bit exact, output int taken);
+    task_id_t head;
+    task_id_t ringed[120];
+    task_id_t queued[24];
+    task_id_t n = new_task_id(8'd239);
+    longint command_cycle;
+    longint posted_before;
+    longint taken_before;
+
+    order_case_start(exact ? $sformatf("command and Response behind %0d Responses that fill the completion queue", responses) :
+                     "command and Response while the completion queue is full");
+    start_task(head, 8'd0, OP_READ, 512);
+    for (int i = 0; i < 120; i++)
+      start_task(ringed[i], 8'(2 + 2 * i), OP_NODATA, 0);
+    wait_sent();
+    wait_gap();
+    for (int i = 0; i < 120; i++)
+      send_hdr(resp(ringed[i]));
+    for (int j = 0; j < responses + int'(exact); j++)
+      start_task(queued[j], 8'(1 + 2 * j), OP_NODATA, 0);
+    wait_sent();
+    wait_gap();
+    posted_before = cpl_count;
+
+    // the head ends, and the Responses of pipeline 1 come while the ring drains
+    send_hdr(data_in(head, 0, 512));
+    send_hdr(resp(head, 1));
+    wait_sent();
+    while (cpl_count == posted_before && cycle - last_hdr_fire < 100)
+      cycles(1);
+    if (cpl_count != posted_before + 1)
+      fail($sformatf("cycle %0d: %s: %0d completions left when the head ended, not 1, so the case was not run", cycle,
+                     case_name, cpl_count - posted_before));
+    taken_before = headers_taken;
+    for (int j = 0; j < responses; j++)
+      send_hdr(resp(queued[j], 0, 8'(j)));
+    if (exact)
+      wait_sent();
+    else
+      wait_header_stall(1'b1);
+    taken = int'(headers_taken - taken_before);
+
+    send_cmd(no_data_command(n));
+    wait_commands_taken();
+    command_cycle = last_cmd_fire;
+    if (!exact && !cmd_fire_hdr_stalled)
+      fail($sformatf("cycle %0d: %s: the command was taken while the header stream moved, so the case was not run",
+                     cycle, case_name));
+    cycles(2);
+    hdr_log.delete();
+    hdr_log_cycle.delete();
+    send_hdr(resp(n, 0, 8'h5A));
+    if (exact) begin
+      send_hdr(resp(queued[responses], 0, 8'hFF));
+      wait_sent();
+      expect_header_buffer_full("behind the Response");
+    end
+    wait_sent();
+    if (hdr_log.size() == 0 || hdr_log[exact ? 0 : hdr_log.size() - 1] != resp(n, 0, 8'h5A) ||
+        hdr_log_cycle[exact ? 0 : hdr_log.size() - 1] <= command_cycle)
+      fail($sformatf("%s: the Response was not taken after its command", case_name));
+    wait_quiet();
+    expect_completion(n, CODE_GOOD, 8'h5A);
+    order_case_end();
+  endtask
+
+  // (d) Eight reads of pipeline 0 fill its SNACK queue with desc_ready low. The
+  // last two Data-Ins wait in the header buffer when the abort of the last one's
+  // task is taken, so both must find their tasks active.
+  task automatic order_abort_after_data_in();
+    task_id_t reads[8];
+    bit [127:0] words[$];
+    int used;
+    task_id_t victim;
+
+    order_case_start("abort taken after its task's Data-In");
+    gap_reads(1'b0, reads, words);
+    desc_hold_low = 1'b1;
+    fill_header_buffer(words, used);
+    victim = reads[(used - 1) % 8];
+    if (reads[(used - 2) % 8].tag == victim.tag)
+      fail($sformatf("%s: the two buffered Data-Ins belong to one task, so the case was not run", case_name));
+    send_cmd(abort_command(victim));
+    wait_commands_taken();
+    expect_header_buffer_full("after the abort");
+    desc_hold_low = 1'b0;
+    wait_quiet();
+    for (int i = 0; i < 8; i++)
+      if (reads[i].tag != victim.tag)
+        send_hdr(resp(reads[i]));
+    wait_quiet();
+    expect_completion(victim, CODE_ABORTED, 8'h00);
+    order_case_end();
+  endtask
+
+  // The header buffer holds one Data-In of pipeline 0, whose SNACK queue is
+  // full: a pulse of desc_ready lets the first of the two buffered words in.
+  task automatic order_one_buffered(output task_id_t reads[8]);
+    bit [127:0] words[$];
+    int used;
+
+    gap_reads(1'b0, reads, words);
+    desc_hold_low = 1'b1;
+    fill_header_buffer(words, used);
+    pulse_desc_ready(1);
+    wait_header_ready();
+  endtask
+
+  // A SCSI Response, and an abort of its task taken after it or at the same
+  // edge, behind a buffered header of the closed pipeline. The Response ends
+  // the task GOOD and the abort misses.
+  task automatic order_response_then_abort(input bit same_edge);
+    task_id_t reads[8];
+    task_id_t x;
+    longint response_cycle;
+
+    order_case_start(same_edge ? "Response and abort of its task at one edge, pipeline closed" :
+                     "abort taken after its task's Response, pipeline closed");
+    start_task(x, 8'd100, OP_NODATA, 0);
+    order_one_buffered(reads);
+    hdr_log.delete();
+    hdr_log_cycle.delete();
+    @(negedge core_clk);
+    send_hdr(resp(x, 0, 8'h33));
+    if (same_edge)
+      send_cmd(abort_command(x));
+    wait_sent();
+    if (!same_edge) begin
+      send_cmd(abort_command(x));
+      wait_commands_taken();
+    end
+    response_cycle = hdr_log_cycle.size() == 1 ? hdr_log_cycle[0] : -1;
+    if (same_edge ? response_cycle != last_cmd_fire : response_cycle >= last_cmd_fire)
+      fail($sformatf("%s: Response taken at cycle %0d and abort at %0d, so the case was not run", case_name,
+                     response_cycle, last_cmd_fire));
+    expect_header_buffer_full("behind the Response");
+    desc_hold_low = 1'b0;
+    wait_quiet();
+    end_reads(reads);
+    wait_quiet();
+    expect_completion(x, CODE_GOOD, 8'h33);
+    order_case_end();
+  endtask
+
+  // the same at one edge on an open pipeline
+  task automatic order_same_edge_open();
+    task_id_t x;
+    task_id_t n;
+
+    order_case_start("Response and abort of its task at one edge, pipeline open");
+    start_task(x, 8'd100, OP_NODATA, 0);
+    start_task(n, 8'd101, OP_NODATA, 0);
+    wait_sent();
+    wait_gap();
+    hdr_log.delete();
+    hdr_log_cycle.delete();
+    @(negedge core_clk);
+    send_hdr(resp(x, 0, 8'h33));
+    send_cmd(abort_command(x));
+    @(negedge core_clk);
+    send_hdr(resp(n, 0, 8'h34));
+    send_cmd(abort_command(n));
+    wait_sent();
+    if (hdr_log_cycle.size() != 2 || hdr_log_cycle[1] != last_cmd_fire || hdr_log_cycle[0] != last_cmd_fire - 1)
+      fail($sformatf("%s: the Responses and aborts did not move in pairs at consecutive edges, so the case was not run",
+                     case_name));
+    wait_quiet();
+    expect_completion(x, CODE_GOOD, 8'h33);
+    expect_completion(n, CODE_GOOD, 8'h34);
+    order_case_end();
+  endtask
+
+  // A command, then its task's first header in the very next cycle, while the
+  // pipeline is closed and the header buffer empty: a pulse of two cycles lets
+  // both buffered Data-Ins in. One more Data-In behind the Response fills the
+  // buffer, which shows that the Response waited.
+  task automatic order_command_then_header_closed();
+    task_id_t reads[8];
+    bit [127:0] words[$];
+    int used;
+    task_id_t n = new_task_id(8'd238);
+
+    order_case_start("command and its Response in the next cycle, pipeline closed");
+    gap_reads(1'b0, reads, words);
+    desc_hold_low = 1'b1;
+    fill_header_buffer(words, used);
+    pulse_desc_ready(2);
+    wait_header_ready();
+    hdr_log.delete();
+    hdr_log_cycle.delete();
+    @(negedge core_clk);
+    send_cmd(no_data_command(n));
+    @(negedge core_clk);
+    send_hdr(resp(n, 0, 8'h5A));
+    wait_sent();
+    if (hdr_log_cycle.size() != 1 || hdr_log_cycle[0] != last_cmd_fire + 1)
+      fail($sformatf("%s: the Response was not taken in the cycle after its command, so the case was not run",
+                     case_name));
+    send_hdr(words[used]);
+    wait_sent();
+    expect_header_buffer_full("behind the Response");
+    desc_hold_low = 1'b0;
+    wait_quiet();
+    end_reads(reads);
+    wait_quiet();
+    expect_completion(n, CODE_GOOD, 8'h5A);
+    order_case_end();
+  endtask
+
+  // Pipeline 0 is closed by its SNACK queue with the header buffer empty, and a
+  // command of pipeline 0 waits at the head of the command buffer. A command of
+  // pipeline 1 behind it, then its Response, must still meet in that order. Two
+  // Data-Ins of pipeline 0 after the Response show that pipeline 0 was closed,
+  // whatever the Response did.
+  task automatic order_behind_other_pipeline_command();
+    task_id_t reads[8];
+    bit [127:0] words[$];
+    int used;
+    task_id_t a = new_task_id(8'd100);
+    task_id_t b = new_task_id(8'd101);
+
+    order_case_start("command and Response of pipeline 1 behind a waiting command of pipeline 0");
+    gap_reads(1'b0, reads, words);
+    desc_hold_low = 1'b1;
+    fill_header_buffer(words, used);
+    pulse_desc_ready(2);
+    wait_header_ready();
+    send_cmd(no_data_command(a));
+    send_cmd(no_data_command(b));
+    wait_commands_taken();
+    send_hdr(resp(b, 0, 8'h5B));
+    wait_sent();
+    send_hdr(words[used]);
+    send_hdr(words[used + 1]);
+    cycles(12);
+    expect_header_buffer_full("behind the Response", 30);
+    desc_hold_low = 1'b0;
+    wait_quiet();
+    send_hdr(resp(a, 0, 8'h5A));
+    end_reads(reads);
+    wait_quiet();
+    expect_completion(a, CODE_GOOD, 8'h5A);
+    expect_completion(b, CODE_GOOD, 8'h5B);
+    order_case_end();
+  endtask
+
+  // A Data-In of the closed pipeline 0 waits at the head of the header buffer
+  // with a Response of pipeline 1 behind it. An abort of the Response's task
+  // taken after the Response must miss.
+  task automatic order_behind_other_pipeline_header();
+    task_id_t reads[8];
+    task_id_t x;
+
+    order_case_start("Response and abort of pipeline 1 behind a waiting header of pipeline 0");
+    start_task(x, 8'd101, OP_NODATA, 0);
+    order_one_buffered(reads);
+    send_hdr(resp(x, 0, 8'h33));
+    wait_sent();
+    expect_header_buffer_full("behind the Response");
+    send_cmd(abort_command(x));
+    wait_commands_taken();
+    cycles(30);
+    desc_hold_low = 1'b0;
+    wait_quiet();
+    end_reads(reads);
+    wait_quiet();
+    expect_completion(x, CODE_GOOD, 8'h33);
+    order_case_end();
+  endtask
+
+  task automatic test_order();
+    int taken;
+
+    enumerate(5'd3);
+    order_r2t_table();
+    order_snack_queue();
+    order_completion_queue(20, 1'b0, taken);
+    $display("order: %0d Responses taken before the header stream stalled on a full completion queue", taken);
+    order_completion_queue(taken - 2, 1'b1, taken);
+    order_abort_after_data_in();
+    order_response_then_abort(1'b0);
+    order_response_then_abort(1'b1);
+    order_same_edge_open();
+    order_command_then_header_closed();
+    order_behind_other_pipeline_command();
+    order_behind_other_pipeline_header();
+  endtask
+
   // random traffic with errors, losses, aborts and back pressure
   task automatic test_random();
     default_sessions();
@@ -2513,9 +3152,26 @@ module lichen_dseq_tb;
     cpl_ready_pct = 50 + 10 * (seed % 5);
     cmd_gap_pct = 10 * (seed % 3);
     hdr_gap_pct = 5 * (seed % 4);
-    run_traffic(8000);
+    gen.close_headers = 1'b1;
+
+    // the transmit and completion streams stop now and then, so that the
+    // pipelines close with first headers waiting behind their commands
+    for (int i = 0; i < 8; i++) begin
+      run_traffic(700);
+      if (i % 2 == 0)
+        desc_hold_low = 1'b1;
+      else
+        cpl_hold_low = 1'b1;
+      run_traffic(150 + int'(rng.below(150)));
+      desc_hold_low = 1'b0;
+      cpl_hold_low = 1'b0;
+    end
     stop_traffic();
     check_registers();
+    $display("random: of %0d first headers, %0d came in the cycle after their command and %0d within 8 cycles, %0d of them past a stalled header stream",
+             first_headers, first_next_cycle, first_close, first_close_stalled);
+    if (first_next_cycle < 20 || first_close_stalled < 5)
+      fail("random: too few first headers close to their command, so the close order was not tested");
   endtask
 
 
@@ -2553,6 +3209,7 @@ module lichen_dseq_tb;
       "tap": test_tap();
       "mbist": test_mbist();
       "random": test_random();
+      "order": test_order();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
