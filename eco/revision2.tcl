@@ -6,11 +6,10 @@
 # paths are unchanged. STATUS bit 29 is set on an answered read of STATUS:
 # the address decode and the answer qualifier that bits 25:17 already AND
 # with the pipelines' counts.
-# The names are those of the release 1.3.1 base's synthesized netlist (1.0
-# GHz synthesis with one inferred clock gate for each enable of up to 8 bits);
-# each was found by its function over its cone's registers, the same as that
-# of the release 1.3 name it replaces, and is checked against its master
-# before anything is changed.
+# The names are those of the release 1.3.2 base's synthesized netlist; each
+# was found by scripts/eco_match.py, by its function over its cone's
+# registers, the same as that of the release 1.3.1 name it replaces, and is
+# checked against its master before anything is changed.
 
 # capture decode of the TAP controller and its complement
 set capture [eco_net u_tap._191_ Y AND2x*]
@@ -35,7 +34,7 @@ eco_spare AO22x1_ASAP7_75t_R {u_tap.dr[29]$_DFFE_PP_} [list A1 $capture A2 $base
 # STATUS bit 29 from the answered STATUS read, in place of its tie: neither
 # the complement of the STATUS address decode nor that of the answer qualifier
 # is set
-set not_status_read [eco_net u_session_params._2341_ Y INVx*]
-set not_answered [eco_net u_session_params._2761_ Y OR2x*]
+set not_status_read [eco_net u_session_params._2900_ Y INVx*]
+set not_answered [eco_net u_session_params._2711_ Y OR2x*]
 eco_spare NOR2x1_ASAP7_75t_R {u_session_params.answer_data[29]$_DFF_P_} [list A $not_status_read B $not_answered] \
   [list {u_session_params.answer_data[29]$_DFF_P_} D]
