@@ -27,9 +27,10 @@ set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_
 # MBIST done and the status bits it qualifies, asynchronous
 set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck] $core_period
 
-# scan_mode is static in every mode, and the tester changes scan_en only from 1 ns to 5 ns after a
-# rising edge of the 10 ns test cycle, so both start on the core clock with a bound of the 5 ns left
-# in place of the setup check and no hold check. make test_window times that window on the layout.
+# scan_mode is static in every mode, and the tester changes scan_en only from 1 ns to 4 ns after a
+# rising edge of the 10 ns test cycle, so both start on the core clock with a bound of half that cycle
+# in place of the setup check and no hold check. make test_window times the window on the layout,
+# also into the TAP's falling-edge flip-flops.
 set_input_delay 0 -clock core_clk [get_ports {scan_mode scan_en}]
 # test controls, bounded
 set_max_delay -ignore_clock_latency -from [get_ports {scan_mode scan_en}] 5000

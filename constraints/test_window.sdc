@@ -1,4 +1,4 @@
-# The tester changes scan_en and the reset pins only from 1 ns to 5 ns after
+# The tester changes scan_en and the reset pins only from 1 ns to 4 ns after
 # a rising edge of the 10 ns test cycle (Lichen-DSEQ test modes and scan
 # chains, section Shifting). The modes fix scan_en by case analysis and take
 # hold off the reset pins; this file times all three against that window
@@ -15,7 +15,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {scan_en core_rst
 
 # a wider window, for the check's failing test
 set window_from 1000
-set window_to 5000
+set window_to 4000
 if { [info exists ::env(TEST_WINDOW_FROM_PS)] } {
   set window_from $::env(TEST_WINDOW_FROM_PS)
 }

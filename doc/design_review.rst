@@ -307,5 +307,5 @@ raised against release 1.3.1 at its ports and in its constraints.
    * - RP-3
      - The flow cut the hold of ``scan_en`` as static and the reset constraints cut the reset pins' hold in capture, and the capture crossing waiver said the tester held the reset pins static. The test document had ``scan_en`` change around every capture pulse and made the reset pins test data, so neither was timed against the capture edge.
      - minor
-     - The test document gives the tester's window: ``scan_en``, ``core_rst_n`` and ``ring_rst_n`` change only from 1 ns to 5 ns after a rising edge of the 10 ns test cycle, with ``scan_mode`` held. The exceptions' reasons and the waiver say so.
+     - The test document gives the tester's window: ``scan_en``, ``core_rst_n`` and ``ring_rst_n`` change only from 1 ns to 4 ns after a rising edge of the 10 ns test cycle, with ``scan_mode`` held, which keeps them clear of the falling edge at 5 ns that the TAP's falling-edge flip-flops take (a window to 5 ns misses setup into the ``tdo`` register by 426 ps at SS on the R20 base). The exceptions' reasons and the waiver say so.
      - ``make test_window``, which times the three pins against the window with ``scan_en`` free at SS and FF on the final layouts, and ``make test_window_test``, which requires it to fail when the window opens 2 ns before the edge; both in ``make signoff``

@@ -82,7 +82,7 @@ Ports
      - 1
    * - ``scan_en``
      - in
-     - 1, changed from 1 ns to 5 ns after a rising edge
+     - 1, changed from 1 ns to 4 ns after a rising edge
      - 0
    * - ``scan_in[15:0]``
      - in
@@ -99,7 +99,7 @@ Ports
    * - ``core_rst_n``, ``ring_rst_n``
      - in
      - don't care
-     - test data, changed from 1 ns to 5 ns after a rising edge
+     - test data, changed from 1 ns to 4 ns after a rising edge
    * - ``trst_n``
      - in
      - don't care
@@ -125,7 +125,9 @@ shift count.
 To capture, set ``scan_en`` to 0 after the last shift edge, give one pulse on
 one of the three clocks while the other two stay low, and set ``scan_en`` back
 to 1 after the capture edge. ``scan_en``, ``core_rst_n`` and ``ring_rst_n``
-may change only from 1 ns to 5 ns after a rising edge of the test cycle, and
+may change only from 1 ns to 4 ns after a rising edge of the test cycle, which
+keeps them clear of the falling edge at 5 ns that the TAP's falling-edge
+flip-flops take, and
 ``scan_mode`` is set to 1 before the first shift edge and held. The modes of
 the constraints fix ``scan_en`` and take hold off the reset pins on that
 ground, and ``make test_window`` times all three against the window on the

@@ -101,7 +101,7 @@ reason = "each reset pin is asynchronous and reaches its domain through its own 
 scheme = "other"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["capture"]
-reason = "in capture the reset pins are test data of the first synchronizer stage, which the tester changes only from 1 ns to 5 ns after a rising edge of the 10 ns test cycle; the later stages and the reset tree take their values from the chains"
+reason = "in capture the reset pins are test data of the first synchronizer stage, which the tester changes only from 1 ns to 4 ns after a rising edge of the 10 ns test cycle; the later stages and the reset tree take their values from the chains"
 
 # level and handshake bits through two-flop synchronizers
 [[crossing]]
