@@ -331,7 +331,7 @@ latch_paths:
 		grep '^latch' $(LAYOUT_DIR)/latch_paths_$$corner.log; \
 	done
 
-# scan_en and the reset pins timed against the tester's window of 1 to 5 ns
+# scan_en and the reset pins timed against the tester's window of 1 to 4 ns
 # after a rising edge, on the final layout at each corner; the failing test
 # lets the tester change them up to 2 ns before the edge
 test_window:
@@ -353,9 +353,11 @@ test_window_test:
 	$(LAYPNR) -threads 4 -exit scripts/test_window.tcl > $(LAYOUT_DIR)/test_window_early.log 2>&1; \
 	status=$$?; grep '^window' $(LAYOUT_DIR)/test_window_early.log; \
 	if [ $$status -eq 0 ]; then echo "test window test: the check passed a change 2 ns before the edge"; exit 1; fi; \
-	grep -q '^window: FAIL scan_en misses hold' $(LAYOUT_DIR)/test_window_early.log \
-		&& ! grep -q '^window: FAIL .* setup' $(LAYOUT_DIR)/test_window_early.log \
-		&& echo "test window test: the check fails on scan_en's hold alone"
+	for port in scan_en core_rst_n ring_rst_n; do \
+		grep -q "^window: FAIL $$port misses hold" $(LAYOUT_DIR)/test_window_early.log || exit 1; \
+	done; \
+	! grep -q '^window: FAIL .* setup' $(LAYOUT_DIR)/test_window_early.log \
+		&& echo "test window test: the check fails on the hold of the three pins alone"
 
 # the budgets that the outline's wire lengths move, on the final layout at
 # each corner under the func constraints at the core period
