@@ -82,7 +82,7 @@ Ports
      - 1
    * - ``scan_en``
      - in
-     - 1, changed from 1 ns to 4 ns after a rising edge
+     - 1
      - 0
    * - ``scan_in[15:0]``
      - in
@@ -119,7 +119,7 @@ Set ``scan_mode`` and ``scan_en`` to 1 and run the three clocks together at
 before the next one. A bit applied after rising edge ``k`` appears at
 ``scan_out`` after edge ``k + S``, where ``S`` is the chain's shift count in
 the table below, true or complemented as its ``scan_out`` column gives. A
-full load or unload takes 798 cycles, 7.98 us at 100 MHz, set by the longest
+full load or unload takes 796 cycles, 7.96 us at 100 MHz, set by the longest
 shift count.
 
 To capture, set ``scan_en`` to 0 after the last shift edge, give one pulse on
@@ -142,7 +142,7 @@ stays timed as synchronous at 10 ns.
 
 The cost is in patterns, not in stuck-at coverage. A fault on a path between
 two clocks is still launched from the loaded state and observed at the
-receiving clock's capture. The 108 ``ring_clk`` and 50 ``tck`` flip-flops
+receiving clock's capture. The 113 ``ring_clk`` and 50 ``tck`` flip-flops
 capture only in their own patterns, so a test set needs separate captures for
 them. Release 1.2 captured on all three clocks together, which timed 529
 crossing endpoints for hold and took 572 of its 4,182 hold buffers (design
@@ -161,40 +161,40 @@ Chains
      - Lockup latches
      - Clocks, in shift order
    * - 0
-     - 794
-     - 794
-     - true
-     - 23
-     - ``core_clk`` (686 flip-flops), ``ring_clk`` (108)
+     - 793
+     - 793
+     - inverted
+     - 29
+     - ``core_clk`` (680 flip-flops), ``ring_clk`` (113)
    * - 1
-     - 794
-     - 794
+     - 796
+     - 796
      - true
-     - 22
+     - 20
      - ``core_clk``
    * - 2
-     - 790
-     - 790
+     - 794
+     - 794
      - true
-     - 30
+     - 19
      - ``core_clk``
    * - 3
-     - 797
-     - 797
-     - inverted
-     - 8
+     - 794
+     - 794
+     - true
+     - 6
      - ``core_clk``
    * - 4
      - 794
      - 794
      - true
-     - 13
+     - 8
      - ``core_clk``
    * - 5
-     - 793
-     - 793
-     - inverted
-     - 13
+     - 794
+     - 794
+     - true
+     - 11
      - ``core_clk``
    * - 6
      - 794
@@ -203,71 +203,71 @@ Chains
      - 1
      - ``core_clk``
    * - 7
-     - 793
-     - 793
-     - inverted
-     - 3
-     - ``core_clk``
-   * - 8
      - 794
      - 794
      - true
-     - 13
+     - 5
+     - ``core_clk``
+   * - 8
+     - 795
+     - 795
+     - inverted
+     - 12
      - ``core_clk``
    * - 9
      - 794
      - 794
      - true
-     - 12
+     - 13
      - ``core_clk``
    * - 10
-     - 789
-     - 789
-     - inverted
-     - 78
+     - 794
+     - 794
+     - true
+     - 17
      - ``core_clk``
    * - 11
-     - 798
-     - 798
+     - 794
+     - 794
      - true
-     - 6
+     - 72
      - ``core_clk``
    * - 12
      - 794
      - 794
      - true
-     - 6
+     - 9
      - ``core_clk``
    * - 13
-     - 793
-     - 793
-     - inverted
-     - 7
+     - 794
+     - 794
+     - true
+     - 6
      - ``core_clk``
    * - 14
      - 794
      - 794
      - true
-     - 2
+     - 7
      - ``core_clk``
    * - 15
+     - 794
      - 793
-     - 792
-     - inverted
-     - 13
-     - ``tck`` (50 flip-flops, the TAP segment first), ``core_clk`` (743)
+     - true
+     - 14
+     - ``tck`` (50 flip-flops, the TAP segment first), ``core_clk`` (744)
 
-The chains hold 12,698 flip-flops: 12,686 scan flip-flops and the 12 of the
-TAP segment. Their lengths differ by 9 flip-flops, inside the 2% that the
+The chains hold 12,706 flip-flops: 12,694 scan flip-flops and the 12 of the
+TAP segment. Their lengths differ by 3 flip-flops, inside the 2% that the
 specification allows: each cut between chains moves by up to 5 flip-flops
 onto a boundary between clock groups where one lies that near, since a
 chain's end and the next chain's start need no latch. The chains pass 253
 clock groups (the three free-running clocks and 250 clock-gate branches) and
-cross from one to another 250 times, each time through a lockup latch. Of
-the 250 lockup latches, 248 sit where a chain passes from one clock-gate branch to another on the same clock, the free-running clock counted as a branch, one between the gated
+cross from one to another 249 times, each time through a lockup latch. Of
+the 249 lockup latches, 247 sit where a chain passes from one clock-gate branch to another on the same clock, the free-running clock counted as a branch, one between the gated
 ``core_clk`` branch of the status sequencer's output register and ``ring_clk`` on chain 0, and one between the gated ``tck``
 branch of the TAP's data register and ``core_clk`` on chain 15. The flow's
-repair has resized 13 of them to ``DLLx2``; the others are ``DLLx1``. No
+repair has resized 14 of them to ``DLLx2``; the others are ``DLLx1``. No
 chain ends on the first stage of a synchronizer.
 
 TAP segment
@@ -302,7 +302,7 @@ joins them into a fixed segment from ``scan_in[15]``:
 
 The stitched part of chain 15 goes on from ``start``. Because ``tdo_q`` takes
 its bit on the falling edge that follows the change on ``scan_in[15]``, it
-adds no shift cycle, and chain 15 shifts in 792 cycles for its 793
+adds no shift cycle, and chain 15 shifts in 793 cycles for its 794
 flip-flops.
 
 Chain description
@@ -341,9 +341,9 @@ Results
 -------
 
 The figures above come from ``make scan_chains``, ``make scan_sim`` and
-``make capture_sim`` on the final layout of run R17
-(RTL commit bbdd330, 12,698 flip-flops, 250 lockup latches), release 1.3.1:
-the metal revision 2 ECO on the base of R16. Release 1.3 (R15) had 2 lockup
+``make capture_sim`` on the final layout of run R21
+(RTL commit 486bcba, 12,706 flip-flops, 249 lockup latches), release 1.3.2:
+the metal revision 2 ECO on the base of R20. Release 1.3 (R15) had 2 lockup
 latches, one at each change of clock, and none at its branch crossings,
 against the specification; release 1.2 had 108 for its 106 gates. The 154 spare flip-flops are on no chain (see the design plan). The damaged copies below were made from the layout of run R04.
 
@@ -355,19 +355,19 @@ against the specification; release 1.2 had 108 for its 106 gates. The 154 spare 
    * - chains traced
      - 16 of 16, every flip-flop on a chain
    * - lengths
-     - 789 to 798
+     - 793 to 796
    * - shift count
-     - as the length, and 792 on chain 15
+     - as the length, and 793 on chain 15
    * - ``scan_out`` polarity
-     - inverted on chains 3, 5, 7, 10, 13 and 15, true on the others
+     - inverted on chains 0 and 8, true on the others
    * - crossings without a lockup latch
      - none
    * - chain ending on a synchronizer first stage
      - none
    * - shift simulation
-     - pass, 862 bits on each chain, no mismatch
+     - pass, 860 bits on each chain, no mismatch
    * - capture simulation
-     - pass, 12,698 flip-flops compared in each of three captures, none masked, no mismatch
+     - pass, 12,706 flip-flops compared in each of three captures, none masked, no mismatch
 
 Each check was also run on a damaged copy of that layout. A DEF with the scan
 input of one flip-flop of chain 7 cut off failed with chain 7 broken after
@@ -376,9 +376,9 @@ chain 15 bypassed failed with a crossing without a lockup latch. ``make
 scan_lockup_test``, part of ``make signoff``, takes the final DEF, bypasses
 the first latch of the chain description that joins two branches of one
 clock, and requires the trace to fail on that crossing and nothing else; on
-R17 it bypassed ``scan_lockup_0_227`` between ``g_window[0]`` and
-``g_window[8]`` of ``u_status_seq`` on chain 0, and the trace failed there
-alone. Release 1.3's trace, which asked for a latch only at a change of
+R21 it bypassed ``scan_lockup_0_220`` between the ``e4`` branch of
+``u_pipe1`` and a read-pointer branch of ``u_status_seq``'s queue on chain 0,
+and the trace failed there alone. Release 1.3's trace, which asked for a latch only at a change of
 clock, passed the same copy. A DEF whose
 ``scan_out[15]`` was moved to the first stage of the TAP's done synchronizer
 failed on the chain end. A netlist with the scan inputs of two neighbouring
@@ -405,13 +405,13 @@ unknown is counted as masked. The check fails on any mismatch, on a capture
 that compares nothing, on a missing file or a line it can't read, and on a
 simulation that stops early.
 
-On the final layout of R17, with seed 1:
+On the final layout of R21, with seed 1:
 
 .. code-block:: text
 
-   capture 0 (core_clk): 12698 compared (12540 on the pulsed clock, 1861 changed by the pulse), 0 masked, 0 mismatches
-   capture 1 (ring_clk): 12698 compared (108 on the pulsed clock, 30 changed by the pulse), 0 masked, 0 mismatches
-   capture 2 (tck): 12698 compared (50 on the pulsed clock, 6 changed by the pulse), 0 masked, 0 mismatches
+   capture 0 (core_clk): 12706 compared (12543 on the pulsed clock, 1480 changed by the pulse), 0 masked, 0 mismatches
+   capture 1 (ring_clk): 12706 compared (113 on the pulsed clock, 35 changed by the pulse), 0 masked, 0 mismatches
+   capture 2 (tck): 12706 compared (50 on the pulsed clock, 4 changed by the pulse), 0 masked, 0 mismatches
    capture PASS
 
 A copy of release 1.2's final netlist with the ``D`` inputs of two
