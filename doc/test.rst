@@ -437,7 +437,7 @@ ordered by placement within each clock group, a lockup latch on the launching
 clock at every change of clock or clock-gate branch, and the same modes,
 ports and TAP segment as above. Its scan ports sit on the west edge, above
 pipeline 0's macro column. The figures below are traced from its final
-layout (run R19) by ``make portrait_scan_chains``, which writes
+layout (run R22) by ``make portrait_scan_chains``, which writes
 ``build/portrait/handoff/scan_chains.txt``, and ``make portrait_test_doc``
 holds this section to that file.
 
@@ -451,22 +451,22 @@ holds this section to that file.
      - Lockup latches
      - Clocks, in shift order
    * - 0
-     - 794
-     - 794
+     - 792
+     - 792
      - true
-     - 24
-     - ``core_clk`` (686 flip-flops), ``ring_clk`` (108)
+     - 26
+     - ``core_clk`` (679 flip-flops), ``ring_clk`` (113)
    * - 1
      - 797
      - 797
      - inverted
-     - 68
+     - 73
      - ``core_clk``
    * - 2
-     - 790
-     - 790
+     - 794
+     - 794
      - true
-     - 28
+     - 19
      - ``core_clk``
    * - 3
      - 794
@@ -478,43 +478,43 @@ holds this section to that file.
      - 794
      - 794
      - true
-     - 3
+     - 5
      - ``core_clk``
    * - 5
-     - 793
-     - 793
+     - 791
+     - 791
      - inverted
-     - 4
+     - 1
      - ``core_clk``
    * - 6
+     - 797
+     - 797
+     - inverted
+     - 12
+     - ``core_clk``
+   * - 7
      - 794
      - 794
      - true
-     - 13
+     - 9
      - ``core_clk``
-   * - 7
+   * - 8
      - 795
      - 795
      - inverted
-     - 11
-     - ``core_clk``
-   * - 8
-     - 792
-     - 792
-     - true
-     - 8
+     - 6
      - ``core_clk``
    * - 9
      - 794
      - 794
      - true
-     - 8
+     - 6
      - ``core_clk``
    * - 10
-     - 793
-     - 793
-     - inverted
-     - 9
+     - 794
+     - 794
+     - true
+     - 6
      - ``core_clk``
    * - 11
      - 794
@@ -526,43 +526,42 @@ holds this section to that file.
      - 794
      - 794
      - true
-     - 6
+     - 12
      - ``core_clk``
    * - 13
-     - 793
-     - 793
-     - inverted
-     - 11
-     - ``core_clk``
-   * - 14
      - 794
      - 794
      - true
      - 14
      - ``core_clk``
+   * - 14
+     - 794
+     - 794
+     - true
+     - 13
+     - ``core_clk``
    * - 15
+     - 794
      - 793
-     - 792
-     - inverted
-     - 32
-     - ``tck`` (50 flip-flops, the TAP segment first), ``core_clk`` (743)
+     - true
+     - 37
+     - ``tck`` (50 flip-flops, the TAP segment first), ``core_clk`` (744)
 
-The chains hold 12,698 flip-flops: 12,686 scan flip-flops and the 12 of the
-TAP segment. Their lengths differ by 7 flip-flops, inside the 2% that the
+The chains hold 12,706 flip-flops: 12,694 scan flip-flops and the 12 of the
+TAP segment. Their lengths differ by 6 flip-flops, inside the 2% that the
 specification allows, and a full load or unload takes 797 cycles, 7.97 us at 100 MHz. The chains pass 253 clock groups (the three
 free-running clocks and 250 clock-gate branches) and cross from one to
 another 251 times, each time through a lockup latch. Of the 251 lockup
 latches, 249 sit where a chain passes from one clock-gate branch to another on the same clock, the free-running clock counted as a branch, one between the gated
 ``core_clk`` branch of a session event counter and ``ring_clk`` on chain 0, and one between the free-running
-``tck`` and ``core_clk`` on chain 15. The flow's repair has resized 9 of
+``tck`` and ``core_clk`` on chain 15. The flow's repair has resized 19 of
 them to ``DLLx2``; the others are ``DLLx1``. As in the landscape layout,
-chain 15 shifts in 792 cycles for its 793 flip-flops, since ``tdo_q`` takes
+chain 15 shifts in 793 cycles for its 794 flip-flops, since ``tdo_q`` takes
 its bit on the falling edge.
 
-On the derivative's final layout (R19) ``make portrait_scan_sim`` returned
+On the derivative's final layout (R22) ``make portrait_scan_sim`` returned
 every chain's pattern after its shift count, ``make portrait_capture_sim``
-compared 12,697, 12,698 and 12,698 flip-flops after a pulse of ``core_clk``,
-``ring_clk`` and ``tck`` with no mismatch (one flip-flop masked behind a
-macro whose output the pattern left unknown), and ``make
+compared 12,706 flip-flops after each pulse of ``core_clk``,
+``ring_clk`` and ``tck`` with no mismatch and none masked, and ``make
 portrait_scan_lockup_test`` saw the trace fail on a copy with one branch
 lockup bypassed, on that crossing alone.
