@@ -6,7 +6,7 @@ set tck_period 10000
 set here [file dirname [info script]]
 source $here/clocks.sdc
 
-# test mode
+# test mode, which holds the TAP's reset off
 set_case_analysis 1 [get_ports scan_mode]
 # scan enable at 0: the flip-flops capture their functional inputs
 set_case_analysis 0 [get_ports scan_en]
