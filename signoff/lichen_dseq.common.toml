@@ -119,6 +119,16 @@ from = ["u_ring_node.access_data"]
 modes = ["mbist"]
 reason = "with MBIST locked the core answers every ring access with an error and writes no register"
 
+# The last flop of scan chain 0 is a ring flop, and scan_out only carries
+# chain data in shift. This entry comes before the ring's held words, since
+# the first entry that matches takes a crossing and the flop can be one of
+# them (access_write on the portrait derivative).
+[[crossing]]
+scheme = "other"
+from = ["u_ring_node.*"]
+to = ["scan_out*"]
+reason = "scan_out is read by the tester in shift mode only; in other modes it carries no data"
+
 # words held stable across the handshake
 [[crossing]]
 scheme = "qualified"
@@ -135,9 +145,3 @@ scheme = "qualified"
 from = ["u_*.fail", "u_mbist.count"]
 reason = "fail bits and the cycle count are frozen before done rises, and the TAP samples them only after its done synchronizer"
 
-# the last flop of scan chain 0 is a ring flop, and scan_out only carries chain data in shift
-[[crossing]]
-scheme = "other"
-from = ["u_ring_node.*"]
-to = ["scan_out*"]
-reason = "scan_out is read by the tester in shift mode only; in other modes it carries no data"
