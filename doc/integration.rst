@@ -7,8 +7,8 @@ take bumps directly. A portrait derivative of 122.850 x 184.302 um, with the
 same function as metal revision 2, serves the portrait slot of the second
 adapter die; its section is at the end. ``make handoff`` writes every view into
 ``build/handoff`` from the final layout, and ``make signoff`` builds them as
-part of its run. The views are those of release 1.3.1, the metal revision 2
-ECO on the base of R16, and the figures below come from its run R17. One
+part of its run. The views are those of release 1.3.2, the metal revision 2
+ECO on the base of R20, and the figures below come from its run R21. One
 layout serves both speed grades, 900 MHz and 1.0 GHz; only the constraints,
 the timing views and power differ between them (see the interface
 specification, section Speed grades).
@@ -118,44 +118,45 @@ of the views, so a view can be tighter than the block, never looser.
      - Skew at FF
      - Run
    * - ``core_clk``
-     - 295.9 ps
-     - 49.1 ps
-     - 174.9 ps
-     - 31.5 ps
-     - R17
+     - 307.7 ps
+     - 50.6 ps
+     - 178.8 ps
+     - 27.2 ps
+     - R21
    * - ``ring_clk``
-     - 131.6 ps
-     - 7.9 ps
-     - 72.7 ps
-     - 6.2 ps
-     - R17
+     - 121.3 ps
+     - 17.2 ps
+     - 64.0 ps
+     - 5.4 ps
+     - R21
    * - ``tck``
-     - 99.0 ps
-     - 5.5 ps
-     - 53.4 ps
+     - 105.5 ps
      - 2.1 ps
-     - R17
+     - 59.3 ps
+     - 3.6 ps
+     - R21
 
 Insertion is the latest arrival at a flip-flop or macro clock pin, measured
 from the clock port on the extracted final layout, and skew is the spread of
-arrivals over those pins. The 250 lockup latches are left out of both; their
-clock arrivals lie inside the flip-flops' range on each clock (``core_clk``
-at FF: 139.2 to 165.6 ps, against 143.3 to 170.9 ps). The
+arrivals over those pins. The 249 lockup latches are left out of both; their
+clock arrivals lie within a few picoseconds of the flip-flops' range on each
+clock (``core_clk`` at FF: 148.8 to 167.9 ps, against 151.6 to 172.3 ps). The
 specification holds insertion to 350 ps and skew to 80 ps, to match the
 neighbouring blocks.
 
-The smallest margin inside the block is hold at FF, +13.9 ps (R17) in
-``func``, ``tap`` and ``capture``, +14.7 ps in ``mbist`` and +15.0 ps in
-``shift``, the worst over every mode with 5% OCV and the 8 ps hold
-uncertainty, the same at both grades, on the ``hdr_data[83]`` input at its
-minimum delay of 0. Timed flat across a hierarchy, hold inside a block can
+The smallest margin inside the block is hold at FF, +15.7 ps (R21) in
+every mode, the worst with 5% OCV and the 8 ps hold uncertainty, the same at
+both grades, on the ``ring_in_data[24]`` input at its minimum delay of 0. Timed flat across a hierarchy, hold inside a block can
 read 4 to 6 ps worse than the block timed alone. A flat top must therefore
-leave 6 ps of the margin for that, and can spend at most 7.9 ps (R17) on its
-own uncertainty and derates on the block's paths; release 1.2 left 7.7 ps and
-release 1.3 11.3 ps. Setup has +60.1 ps at 1.0 GHz and +171.1 ps at 900 MHz
-(R17). In the ``capture`` and ``shift`` views, hold is not checked between
+leave 6 ps of the margin for that, and can spend at most 9.7 ps (R21) on its
+own uncertainty and derates on the block's paths; release 1.3.1 left 7.9 ps.
+Setup has +50.8 ps at 1.0 GHz and +161.8 ps at 900 MHz (R21). In the ``capture`` and ``shift`` views, hold is not checked between
 two clocks into the scan flip-flops' D pins, since capture pulses one clock
-at a time. The 250 lockup latches of the chains are timed in ``shift``.
+at a time. The 249 lockup latches of the chains are timed in ``shift``.
+``scan_en`` and the reset pins have no hold check in any view, because the
+tester changes them only from 1 ns to 4 ns after a rising edge of the test
+cycle (test modes and scan chains document, section Shifting), and ``make
+test_window`` times them against that window on the layout.
 
 Power
 -----
@@ -169,36 +170,34 @@ Power
      - Static drop, worst rail, at 1.25 times the load
      - Run
    * - 1.0 GHz, sustained workload
-     - 43.2 mW, of which macros 30.1 mW
-     - 1.54% (10.8 mV on VDD)
-     - 2.02% (14.1 mV on VDD)
-     - R17
+     - 43.1 mW, of which macros 30.1 mW
+     - 1.55% (10.8 mV)
+     - 2.00% (14.0 mV on VSS)
+     - R21
    * - 1.0 GHz, all-macro MBIST
-     - 35.9 mW, of which macros 30.1 mW
-     - 1.50% (10.5 mV on VDD)
-     - 1.98% (13.9 mV on VDD)
-     - R17
+     - 36.0 mW, of which macros 30.1 mW
+     - 1.50% (10.5 mV)
+     - 1.95% (13.6 mV on VSS)
+     - R21
    * - 900 MHz, sustained workload
-     - 38.8 mW, of which macros 27.0 mW
-     - 1.39% (9.7 mV on VDD)
-     - 1.82% (12.7 mV on VDD)
-     - R17
+     - 38.8 mW, of which macros 27.1 mW
+     - 1.39% (9.8 mV)
+     - 1.79% (12.6 mV on VSS)
+     - R21
    * - 900 MHz, all-macro MBIST
-     - 32.2 mW, of which macros 27.0 mW
-     - 1.35% (9.4 mV on VDD)
-     - 1.78% (12.5 mV on VDD)
-     - R17
+     - 32.3 mW, of which macros 27.0 mW
+     - 1.35% (9.5 mV)
+     - 1.75% (12.3 mV on VSS)
+     - R21
 
 The drop is taken from bump pads on a 50 um checkerboard that starts at
 (25, 25) um, VDD where the column and row indices add up to an even number.
 Drops add between levels. The specification allows 3% per rail at 1.25
-times the heavier load, and the block takes 2.02% of it at 1.0 GHz and 1.82%
-at 900 MHz (R17), so the bumps and the package must take no more than the
-remaining 0.98% at 1.0 GHz, or 1.18% at 900 MHz, at 1.25 times the load.
-Release 1.3 took 2.60% and 2.34%, at a hotspot under the tree's top-level
-buffer and an SRAM clock buffer side by side; release 1.3.1's tree is built
-anew, VDD fell to within 0.02 points of VSS, and the place of the worst
-point was not read this time (the IR report gives each rail's drop). The
+times the heavier load, and the block takes 2.00% of it at 1.0 GHz and 1.79%
+at 900 MHz (R21, on VSS; VDD 1.85% and 1.66%), so the bumps and the package
+must take no more than the remaining 1.00% at 1.0 GHz, or 1.21% at 900 MHz,
+at 1.25 times the load. The place of the worst point was not read (the IR
+report gives each rail's drop). The
 macro loads are the locked ones of each grade (3 and 2 mW at 900 MHz, 3.34
 and 2.23 mW at 1.0 GHz, for each 128x64 or 256x64 and each 64x64 macro), so
 power and drop are estimates.
@@ -211,7 +210,7 @@ after tapeout. The design plan gives their mix and grid. A group's cells are
 named ``spare_G_CELL_N``, where ``G`` is the grid column and row
 (``spare_4_2``) or ``extra_N`` for a group that fills a gap, and their tie net
 is ``spare_G_tie``. ``spare_cells.txt`` lists every group's place and the
-cells that no ECO has used yet. Release 1.3.1 uses four of them for metal
+cells that no ECO has used yet. Release 1.3.2 uses four of them for metal
 revision 2: an inverter, a NOR2 and an AO22 of group ``spare_2_6`` beside
 the TAP, and a NOR2 of ``spare_1_6`` beside the session registers. A whole group lies within 14.4 um of every row point, in the
 channels between macro pairs and the corridors along the core edges too
@@ -252,7 +251,7 @@ same files as the landscape block's (GDS, LEF, netlist, SPEF, and constraints
 and timing views for each grade). Its configurations are
 ``signoff/lichen_dseq_portrait.toml`` (900 MHz) and
 ``signoff/lichen_dseq_portrait_1ghz.toml`` (1.0 GHz); the figures below are
-those of its run R19.
+those of its run R22.
 
 .. list-table::
    :header-rows: 1
@@ -272,42 +271,42 @@ those of its run R19.
    * - bumps
      - two columns by four rows on the 50 um array from (25, 25) um: VDD at (25, 25), (75, 75), (25, 125), (75, 175) um; VSS at (75, 25), (25, 75), (75, 125), (25, 175) um; ``signoff/lichen_dseq_portrait.bumps.toml``
    * - clock entry
-     - ``core_clk`` at the northwest corner of the north edge; the tree's top buffer beside the pin, 51 um from the nearest SRAM clock buffer
+     - ``core_clk`` at the northwest corner of the north edge; the tree's top buffer beside the pin, 53.2 um from the nearest SRAM clock buffer
    * - IDCODE
      - 0x2D5E0001, STATUS[31:28] = 2 (revision 2's)
    * - scan
-     - 16 chains of 790 to 797 flip-flops, 251 lockup latches (test description, section Portrait derivative)
+     - 16 chains of 791 to 797 flip-flops, 251 lockup latches (test description, section Portrait derivative)
    * - spare cells
      - 80 groups on a 7 by 11 grid, a whole group within 14.4 um of every row point
 
-.. list-table:: The derivative's timing, clock and power (R19)
+.. list-table:: The derivative's timing, clock and power (R22)
    :header-rows: 1
 
    * - Figure
      - 1.0 GHz
      - 900 MHz
    * - setup, worst mode at SS
-     - +51.8 ps
-     - +162.8 ps
+     - +58.0 ps
+     - +169.0 ps
    * - hold at FF, worst mode (the block's smallest margin; leave 6 ps of it to flat timing at the top)
-     - +14.8 ps, so a flat top can spend at most 8.8 ps on its own uncertainty and derates on the block's paths
-     - +14.8 ps
+     - +15.5 ps, so a flat top can spend at most 9.5 ps on its own uncertainty and derates on the block's paths
+     - +15.5 ps
    * - ``core_clk`` insertion and skew over flip-flops and SRAMs
-     - 284.5 ps and 54.8 ps at SS, 179.1 ps and 38.8 ps at FF
+     - 291.2 ps and 62.3 ps at SS, 175.7 ps and 32.0 ps at FF
      - the same layout
    * - power, sustained workload (cells), and MBIST run (cells)
-     - 43.60 mW (13.52 mW); 35.94 mW (5.86 mW)
-     - 39.20 mW (12.20 mW); 32.28 mW (5.28 mW)
-   * - static drop at the load (sign-off), VDD and VSS
-     - 1.62%, 0.94%
-     - 1.46%, 0.84%
+     - 43.67 mW (13.59 mW); 36.30 mW (6.22 mW)
+     - 39.28 mW (12.28 mW); 32.59 mW (5.59 mW)
+   * - static drop at the load (sign-off), worst rail
+     - 1.62%
+     - 1.46%
    * - static drop at 1.25 times the heavier load, VDD and VSS
-     - 2.32%, 1.41%: the bumps and package may take the remaining 0.68%
-     - 2.09%, 1.27%: the remaining 0.91%
+     - 2.31%, 1.46%: the bumps and package may take the remaining 0.69%
+     - 2.07%, 1.31%: the remaining 0.93%
 
 In the floorplan's estimate (``make portrait_floorplan_ir``, load spread
 evenly) the worst VDD drop lies at the foot of pipeline 1's column in the
 southeast, 40 um from the nearest VDD bump column; the place of the final
 layout's worst point was not read. Its VSS drop is lower than the landscape
-layout's (1.41% against 2.00% at 1.25 times the load at 1.0 GHz), with a VSS
+layout's (1.46% against 2.00% at 1.25 times the load at 1.0 GHz), with a VSS
 bump at (75, 25) um beside the completion macro.

@@ -1074,7 +1074,10 @@ Review item PD-2 holds the derivative's cell power at the 1.0 GHz workload,
 hold buffers and cell area within 3% of the landscape layout's figures of
 release 1.3.1 (R17), each measured by the same scripts, and hold at FF to at
 least +13.7 ps in every mode. ``make portrait_plan_figures`` reads both
-layouts' figures from the same build and prints them side by side.
+layouts' figures from the same build and prints them side by side. The
+table gives R19's figures; the derivative's layout with release 1.3.2's
+repairs (R22) and the landscape layout of release 1.3.2 (R21) are compared
+the same way in the README and in run record R22.
 
 .. list-table:: The derivative's figures (R19) beside the landscape layout's (R17)
    :header-rows: 1

@@ -225,3 +225,30 @@ table give the paths, the diagnosis and the fix.
      - 0
      - 0 (deck, 50 of 247 windows)
      - 8,828 um2
+   * - R20, base of release 1.3.2
+     - f04f12f and 486bcba
+     - the base from the repaired RTL (the distributor's admission order, the ring answer's node), release 1.3.1's flow and settings, from a fresh clone of 0e6df59 (``runs/r20_base.rst``); the flow's final report at 1.0 GHz
+     - +48.9 ps
+     - 0
+     - +16.5 ps
+     - 0
+     - 0 (router)
+     - 8,844 um2
+   * - R21, release 1.3.2
+     - f04f12f and 486bcba, and ``eco/revision2.patch``
+     - metal-only ECO on R20 with the change script re-targeted (4 spare cells, 13 nets), full sign-off of both grades in the same run, SIGNOFF PASS both (``runs/r21_release.rst``); cell area open (``cell_area``)
+     - +50.8 ps at 1.0 GHz, +161.8 ps at 900 MHz
+     - 0
+     - +15.7 ps
+     - 0
+     - 0 (deck, 50 of 247 windows)
+     - 8,844 um2
+   * - R22, the portrait derivative with the repairs
+     - f04f12f and 486bcba, and ``eco/revision2.patch``
+     - R19's floorplan and settings on the repaired RTL, in the same run as R20 and R21 (``runs/r22_portrait.rst``); both sign-off runs failed crossings on a chain end that the entries' order misjudged, and passed (SIGNOFF PASS, 28 checks each) on the same build with commit 727278b; hold buffers and cell power open (``portrait_hold_buffers``, ``portrait_cell_power``)
+     - +58.0 ps at 1.0 GHz, +169.0 ps at 900 MHz
+     - 0
+     - +15.5 ps
+     - 0
+     - 0 (deck, 50 of 247 windows)
+     - 8,801 um2
