@@ -528,7 +528,8 @@ bit is set on an answer to an unmapped address, to a write of a read-only
 register, and to any access while the core is in reset or MBIST has been
 started. An answer with the error bit set carries ``data`` 0 for a read and the
 written value for a write. STATUS bits 0 and 1 therefore read 1 and 0 in every
-answer without error. Other packets pass unchanged.
+answer without error. No register keeps the value of a write that is answered
+with an error. Other packets pass unchanged.
 
 Only one access is in flight on the whole ring: the master waits for each
 answer before it sends the next read or write. An answer waits while a packet

@@ -2312,6 +2312,9 @@ module lichen_dseq_tb;
     longint taken_after;
     int driven_before;
     bit write_error;
+    int before_release;
+    int early;
+    int late;
 
     default_sessions();
     tap_idle(2);
@@ -2462,6 +2465,67 @@ module lichen_dseq_tb;
       ring_set(8'h18, value);
       ring_expect(8'h18);
     end
+
+    // ring write started in each core cycle across the end of a core reset
+    before_release = 0;
+    early = 0;
+    late = 0;
+    for (int k = 0; k < 40; k++) begin
+      bit [31:0] value = {19'd0, 5'd11, 3'd0, 5'(9 + k % 12)};
+      bit [31:0] held;
+      bit read_error;
+      longint release_ring_cycle;
+      longint arrival;
+      @(posedge core_clk);
+      #(core_period * 0.37);
+      fork
+        begin
+          core_reset_assert();
+          repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+          #(core_period * 0.41);
+          core_reset_release();
+          release_ring_cycle = ring_cycle;
+        end
+        begin
+          repeat (CORE_RESET_CYCLES - 12 + k) @(posedge core_clk);
+          ring_access(1'b1, 8'h1A, value, data, error, answered, 60);
+        end
+      join
+      held = model.reg_read(8'h1A);
+      arrival = access_ring_cycle + 1 - release_ring_cycle;
+      if (!answered)
+        fail($sformatf("ring write %0d ring cycles after a core reset ended: no answer", arrival));
+      else if (data != value)
+        fail($sformatf("ring write %0d ring cycles after a core reset ended: answer data %h, written %h", arrival,
+                       data, value));
+      else if (arrival <= 0 && !error)
+        fail($sformatf("ring write that arrived in a core reset answered without error (%0d ring cycles)", arrival));
+      else if (arrival > 4 && error)
+        fail($sformatf("ring write %0d ring cycles after a core reset ended answered with an error", arrival));
+      if (arrival <= 0)
+        before_release++;
+      else if (arrival <= 4)
+        early++;
+      else
+        late++;
+      wait_ready(64);
+      repeat (4) @(negedge ring_clk);
+      ring_read(8'h1A, data, read_error);
+      if (read_error)
+        fail("SESSION_5_LEN read after a core reset answered with an error");
+      else if (answered && error && data != held)
+        fail($sformatf("ring write %0d ring cycles after a core reset ended was answered with an error but done (reads %h)",
+                       arrival, data));
+      else if (answered && !error && data != value)
+        fail($sformatf("ring write %0d ring cycles after a core reset ended was answered but not done (reads %h)",
+                       arrival, data));
+      if (answered && !error)
+        model.reg_write(8'h1A, value, cycle);
+    end
+    $display("ring writes across the end of a core reset: %0d arrived in it, %0d in its first 4 ring cycles, %0d later",
+             before_release, early, late);
+    if (before_release == 0 || early == 0 || late == 0)
+      fail("ring writes across the end of a core reset: not run, a group of arrival cycles was not reached");
 
     default_sessions();
     run_traffic(300);
